@@ -106,6 +106,7 @@ check-floorplan-selftest:
 -include $(PROJECT_DIR)/scripts/sim.mk
 -include $(PROJECT_DIR)/scripts/layout.mk
 -include $(PROJECT_DIR)/scripts/flat_timing.mk
+-include $(PROJECT_DIR)/scripts/proof.mk
 
 # CASES
 .PHONY: cases check-cases

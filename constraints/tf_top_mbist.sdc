@@ -7,3 +7,11 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 set_case_analysis 1 [get_ports bist_en]
 
 source [file join [file dirname [info script]] tf_top_common.tcl]
+
+# SCAN LINKS
+# A tile samples scan_in only while scan_en is high, which case analysis
+# holds low in this mode, but its timing view times the pins whatever
+# scan_en is. The tile's netlist has no path from scan_in to a register, a
+# macro or an output once scan_en is 0 (check-scan-in-false). Hold stays
+# checked, as in shift mode.
+set_false_path -setup -to [get_pins g_tile*/scan_in*]

@@ -1,7 +1,7 @@
 # FINAL LAYOUT CHECKS
 FINAL_STAGE ?= 6_final
 TILE_CHECK_LOGS ?= $(TILE_WORK)/logs/$(PLATFORM)/tf_tile/base
-TOP_CHECK_LOGS ?= $(TOP_WORK)/logs/$(PLATFORM)/tf_top/base
+TOP_CHECK_LOGS ?= $(TOP_WORK)/logs/$(PLATFORM)/tf_top/$(TOP_FINAL_VARIANT)
 CHECK_PASSED = '^check_floorplan: [0-9]* passed, 0 failed'
 
 .PHONY: check-tile-final check-top-final check-final-selftest
@@ -13,7 +13,7 @@ check-tile-final:
 	grep -q $(CHECK_PASSED) $(TILE_CHECK_LOGS)/check_final.log
 
 check-top-final:
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  CHECK_STAGE=$(FINAL_STAGE) LOG_DIR=$(TOP_CHECK_LOGS) RUN_LOG_NAME_STEM=check_final
 	grep -q $(CHECK_PASSED) $(TOP_CHECK_LOGS)/check_final.log
 
@@ -43,7 +43,7 @@ check-final-selftest:
 CURRENT_TILE_IR ?= $(BUILD_DIR)/signoff/tf_tile/ir
 CURRENT_TOP_IR ?= $(BUILD_DIR)/signoff/tf_top/ir
 CURRENT_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
-CURRENT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+CURRENT_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 CURRENT_SELFTEST ?= $(BUILD_DIR)/checks/current_selftest
 
 .PHONY: check-current-tile check-current-top check-current-selftest

@@ -29,7 +29,7 @@ step() {
 # BUILD
 step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$jobs
 step tile_views make tile-abstract NUM_CORES=$jobs
-step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$jobs
+step top_build make top-synth top-floorplan top-place top-cts top-route top-final top-eco NUM_CORES=$jobs
 
 # SIGN-OFF
 step tile_signoff signoff run signoff/tf_tile.toml -j "$jobs" --record
@@ -38,6 +38,7 @@ step top_signoff signoff run signoff/tf_top.toml -j "$jobs" --record
 # OWN CHECKS
 step scan_tile make check-scan-tile
 step scan_top make check-scan-top
+step scan_in_false make check-scan-in-false
 step reset_x make check-reset-x
 step current_tile make check-current-tile
 step current_top make check-current-top

@@ -2,7 +2,7 @@
 SCAN_DIR = $(PROJECT_DIR)/scripts/scan_shift
 SCAN_CHECKS = $(BUILD_DIR)/checks
 TILE_NETLIST ?= $(BUILD_DIR)/flow/tf_tile/results/$(PLATFORM)/tf_tile/base/6_final.v
-TOP_NETLIST ?= $(BUILD_DIR)/flow/tf_top/results/$(PLATFORM)/tf_top/base/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 SCAN_SELFTEST_CHAIN = 1
 
 .PHONY: check-scan-tile check-scan-top check-scan-selftest

@@ -1,13 +1,17 @@
-# Scan flops are cut into SCAN_CHAINS equal slices by x and each slice is
-# stitched in 20 um stripes, alternating direction, from scan_in[c] through a
-# port buffer. At the tile the tied scan_out[c] is then driven through a
-# buffer from the last flop. At the top the pins that the RTL hangs on
-# scan_in[c] (tile chains, lockups and the tail flop) follow the segment.
+# Scan flops are cut into SCAN_CHAINS equal slices and each slice is
+# stitched in 20 um stripes, alternating direction. At the tile the slices
+# are taken by x and run from scan_in[c] through a port buffer to the tied
+# scan_out[c], which a buffer beside the port then drives.
 #
-# A flop that drives a scan_out port is an RTL tail flop. It takes its data
-# input as scan input, so that it shifts for either value of scan_en, and
-# joins no segment. Reset synchronizer flops (STITCH_SYNC_PATTERN) head
-# chain 0, so that no chain ends on a first stage.
+# At the top the RTL already joins scan_in[c] to its tile chains, lockups and
+# a tail flop that drives scan_out[c]. Each segment follows the tail flop
+# there, so that only scan_out[c] changes. Its slice is a band by y, stitched
+# in upright stripes from the right edge towards the scan ports on the left.
+#
+# A tail flop takes its data input as scan input, so that it shifts for
+# either value of scan_en, and joins no segment. Reset synchronizer flops
+# (STITCH_SYNC_PATTERN) head chain 0, so that no chain ends on a first
+# stage.
 #
 # ORFS sources this file inside a procedure, so the procedures below take
 # everything as arguments.
@@ -91,10 +95,71 @@ proc stitch_chain_head {block port name} {
   return $head
 }
 
+# The RTL tail flop that drives a scan_out port, through port buffers.
+proc stitch_tail_flop {port} {
+  set net [$port getNet]
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[stitch_is_scan_flop $inst]} { return $inst }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Serpentine order of a slice: stripes of the stripe axis, the other axis
+# rising in even stripes and falling in odd ones.
+proc stitch_order {slice axis stripe_dbu edge} {
+  set ordered {}
+  foreach item $slice {
+    lassign $item x y inst
+    if {$axis eq "x"} {
+      set band [expr {$y / $stripe_dbu}]
+      set key [expr {$band % 2 ? -$x : $x}]
+    } else {
+      set band [expr {($edge - $x) / $stripe_dbu}]
+      set key [expr {$band % 2 ? -$y : $y}]
+    }
+    lappend ordered [list $band $key $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  return [lmap item $ordered { lindex $item 2 }]
+}
+
+# A tied scan_out port driven from the chain through a buffer beside it.
+proc stitch_drive_tied_port {block out_port previous c} {
+  set tied [$out_port getNet]
+  $out_port disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set loaded 0
+      foreach other [$driver getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { set loaded 1 }
+      }
+      if {!$loaded} { odb::dbInst_destroy $driver }
+    }
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  set driven [odb::dbNet_create $block "scan_out_${c}_port"]
+  $out_port connect $driven
+  set buffer [stitch_port_buffer $block $out_port "scan_out_${c}_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $driven
+}
+
 proc stitch_chains {chains stripe sync_pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stripe_dbu [expr {round($stripe * $dbu)}]
+  set edge [[$block getCoreArea] xMax]
 
   set flops {}
   set sync {}
@@ -113,31 +178,21 @@ proc stitch_chains {chains stripe sync_pattern} {
     lappend flops $inst
   }
   set sync [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sync]
+  set axis [expr {$tails ? "y" : "x"}]
 
-  # Cut the flops sorted by x into equal slices, one a chain.
+  # Cut the flops sorted along the slice axis into equal slices, one a chain.
   set keyed {}
   foreach inst $flops {
     lassign [stitch_centre $inst] x y
     lappend keyed [list $x $y $inst]
   }
-  set keyed [lsort -integer -index 0 $keyed]
+  set keyed [lsort -integer -index [expr {$axis eq "x" ? 0 : 1}] $keyed]
   set total [llength $keyed]
   set lengths {}
   for {set c 0} {$c < $chains} {incr c} {
     set first [expr {$c * $total / $chains}]
     set last [expr {($c + 1) * $total / $chains - 1}]
-    set slice [lrange $keyed $first $last]
-    # Serpentine: stripes by y, x rising in even stripes, falling in odd ones.
-    set ordered {}
-    foreach item $slice {
-      lassign $item x y inst
-      set band [expr {$y / $stripe_dbu}]
-      set key [expr {$band % 2 ? -$x : $x}]
-      lappend ordered [list $band $key $inst]
-    }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
-    set order [lmap item $ordered { lindex $item 2 }]
+    set order [stitch_order [lrange $keyed $first $last] $axis $stripe_dbu $edge]
     if {$c == 0} {
       set order [concat $sync $order]
     }
@@ -147,42 +202,33 @@ proc stitch_chains {chains stripe sync_pattern} {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       utl::error FLW 910 "Scan ports of chain $c not found"
     }
-    set head [stitch_chain_head $block $in_port "scan_in_$c"]
-    # Pins that the RTL hangs on scan_in follow the segment.
-    set followers [lmap iterm [$head getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    foreach iterm $followers { $iterm disconnect }
 
-    set previous $head
+    if {$tails} {
+      # The segment runs from the tail flop, and its last flop takes over
+      # the tail's net to the port through a new buffer.
+      set tail [stitch_tail_flop $out_port]
+      if {$tail eq "NULL"} {
+        utl::error FLW 911 "No tail flop drives scan_out\[$c\]"
+      }
+      set port_net [[$tail findITerm Q] getNet]
+      [$tail findITerm Q] disconnect
+      set previous [odb::dbNet_create $block "scan_tail_${c}"]
+      [$tail findITerm Q] connect $previous
+    } else {
+      set previous [stitch_chain_head $block $in_port "scan_in_$c"]
+    }
+
     foreach inst $order {
       [$inst findITerm SCD] connect $previous
       set previous [stitch_q_net $block $inst]
     }
-    if {[llength $followers]} {
-      foreach iterm $followers { $iterm connect $previous }
-    } else {
-      # The port was tied low: take the tie off and drive it from the chain.
-      set tied [$out_port getNet]
-      $out_port disconnect
-      if {$tied ne "NULL"} {
-        foreach iterm [$tied getITerms] {
-          set driver [$iterm getInst]
-          $iterm disconnect
-          set loaded 0
-          foreach other [$driver getITerms] {
-            set net [$other getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { set loaded 1 }
-          }
-          if {!$loaded} { odb::dbInst_destroy $driver }
-        }
-        if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 0} {
-          odb::dbNet_destroy $tied
-        }
-      }
-      set driven [odb::dbNet_create $block "scan_out_${c}_port"]
-      $out_port connect $driven
-      set buffer [stitch_port_buffer $block $out_port "scan_out_${c}_buffer"]
+
+    if {$tails} {
+      set buffer [stitch_port_buffer $block $out_port "scan_out_${c}_segment"]
       [$buffer findITerm A] connect $previous
-      [$buffer findITerm X] connect $driven
+      [$buffer findITerm X] connect $port_net
+    } else {
+      stitch_drive_tied_port $block $out_port $previous $c
     }
     lappend lengths [llength $order]
   }

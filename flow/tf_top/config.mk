@@ -72,6 +72,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
 # With thousands of fixed cells in channel A, routability-driven inflation
 # grew the cells by 270% and the global placer diverged (GPL-0305).

@@ -68,7 +68,17 @@ proc macro_clock_gated_pins {gate} {
   return $pins
 }
 
+proc macro_clock_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
 # Move a clock pin up its branch to the net whose arrival is nearest target.
+# A net that already drives eight pins is passed over, since the kit's
+# fanout limit of 8 holds on clocks too.
 proc macro_clock_move {iterm pin target} {
   set net [$iterm getNet]
   set best $net
@@ -85,7 +95,7 @@ proc macro_clock_move {iterm pin target} {
     set arrival [macro_clock_arrival [get_pins "[$buffer getName]/A"]]
     if {$arrival eq ""} break
     set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
+    if {$error < $best_error && [macro_clock_sinks $net] < 8} {
       set best $net
       set best_error $error
     }
@@ -142,6 +152,43 @@ foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $:
   }
 }
 puts "Macro clock pins moved up their branch: $moved"
+
+# LOCKUP LATCHES
+# The tree builder can hang a lockup on a trunk net far away, whose slew then
+# breaks the clock limit. Such a latch goes to the nearest leaf net of the
+# ungated tree with room for another pin.
+set leaves [lmap net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
+  set net
+}]
+set moved 0
+foreach latch [$block getInsts] {
+  if {[[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set gate [$latch findITerm GATE_N]
+  set x [[$latch getBBox] xMin]
+  set y [[$latch getBBox] yMin]
+  set output [[$gate getNet] getFirstOutput]
+  if {$output ne "NULL" && [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]]} {
+    set box [[$output getInst] getBBox]
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) < 100000} continue
+  }
+  set best "NULL"
+  set best_distance 1e12
+  foreach net $leaves {
+    if {[macro_clock_sinks $net] >= 8} continue
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} continue
+  $gate disconnect
+  $gate connect $best
+  incr moved
+}
+puts "Lockup latches moved to a leaf net: $moved"
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -8,4 +8,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Released $released pin registers"
 
+source $::env(PROJECT_DIR)/flow/tf_top/scan_links.tcl
 source $::env(PROJECT_DIR)/flow/common/stitch.tcl

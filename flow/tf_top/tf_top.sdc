@@ -17,6 +17,13 @@ set_multicycle_path -hold 1 -from [get_ports scan_mode]
 set_multicycle_path -setup 6 -from [get_ports scan_en]
 set_multicycle_path -hold 5 -from [get_ports scan_en]
 
+# A tile samples scan_in only while scan_en is high, and its timing view
+# times the pin whatever scan_en is. In func and mbist the pins are false
+# paths. Here they get the shift clock's six periods, like scan_en, so that
+# repair leaves the millimetre nets from the scan ports to their speed.
+set_multicycle_path -setup 6 -to [get_pins g_tile*/scan_in*]
+set_multicycle_path -hold 5 -to [get_pins g_tile*/scan_in*]
+
 # The kit's Liberty allows 2.5 ns of slew, so placement left weak gates
 # driving millimetre nets at 1.3 to 1.4 ns, a third of a period on one path.
 # The flow holds every net to 0.75 ns so that repair buffers them.

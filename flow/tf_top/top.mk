@@ -75,3 +75,23 @@ print-top-place-odb:
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# ECO
+# The routed top is repaired in a variant of its own, whose 6_final files
+# sign-off and the own checks read.
+TOP_ECO = $(TOP_WORK)/results/$(PLATFORM)/tf_top/eco
+TOP_FINAL_VARIANT ?= eco
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/tf_top/$(TOP_FINAL_VARIANT)
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_input.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/5_eco_input.sdc
+	rm -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/tf_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_ECO)/6_1_fill.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/cell_count.tcl \
+	  COUNT_STAGE=6_final RUN_LOG_NAME_STEM=6_cell_count

@@ -1,0 +1,209 @@
+# Timing and electrical repair on the routed top, judged with parasitics
+# extracted from its own wires. Only new, resized and moved cells are placed
+# again, and only their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_input.odb 5_eco_input.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# EXTRACTION
+# The slow corner takes 12% more wire capacitance and the fast one 12% less,
+# as in sign-off, where the flow's estimates at nominal left 0.4 ns of setup
+# unseen on millimetre paths.
+proc eco_extract {stem} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $::env(RESULTS_DIR)/${stem}_$corner.spef
+    exec grep -q "^\\*C_UNIT $scale PF" $::env(RESULTS_DIR)/${stem}_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract 5_eco_input
+
+proc eco_report {title} {
+  puts "$title"
+  foreach corner {slow fast} {
+    puts [format "  %-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "Before the ECO"
+
+# SNAPSHOT
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+proc eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds on clock nets too. A clock net with more
+# sinks gives groups of eight, nearest first, to buffers of its own.
+proc eco_clock_sinks {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set sinks [eco_clock_sinks $net]
+  if {[llength $sinks] <= 8} continue
+  set keyed [lmap iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    list [expr {[$box xMin] + [$box yMin]}] $iterm
+  }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set groups [expr {([llength $sinks] + 7) / 8}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap item [lrange $keyed [expr {$group * 8}] [expr {$group * 8 + 7}]] { lindex $item 1 }]
+    set pins [lmap iterm $members { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -buffer_name "eco_clkbuf_${split}" -net_name "eco_clknet_${split}"
+    incr split
+  }
+}
+puts "Clock nets split by fanout: $split buffers"
+
+# LOCKUP CLOCKS
+# A lockup on a trunk net far from its driver gets a slow edge. It goes to
+# the nearest leaf net of the ungated tree with room for another pin.
+set leaves [lmap net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
+  set net
+}]
+set moved 0
+foreach latch [$block getInsts] {
+  if {[[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set gate [$latch findITerm GATE_N]
+  set x [[$latch getBBox] xMin]
+  set y [[$latch getBBox] yMin]
+  set output [[$gate getNet] getFirstOutput]
+  if {$output ne "NULL" && [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]]} {
+    set box [[$output getInst] getBBox]
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) < 100000} continue
+  }
+  set best "NULL"
+  set best_distance 1e12
+  foreach net $leaves {
+    if {[llength [eco_clock_sinks $net]] >= 8} continue
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} continue
+  set old [$gate getNet]
+  $gate disconnect
+  $gate connect $best
+  eco_unroute $old
+  eco_unroute $best
+  incr moved
+}
+puts "Lockup latches moved to a leaf net: $moved"
+
+# REPAIR
+# Slew is held 10% inside the limits, since the SRAMs' input limit (0.595 ns)
+# was missed by 22 ps on nets that the flow's estimates passed.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+puts "Cells new or resized: [llength $changed]"
+
+# ROUTING
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  eco_unroute $net
+}
+puts "Nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router refuses to read back some of its own pin patches at macro and
+# port pins (DRT-1010) on nets that were never touched. Those nets lose
+# their wires too, and the route is run again.
+proc eco_detailed_route {} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set refused {}
+    foreach line [split $log "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} { dict set refused $name 1 }
+    }
+    if {[dict size $refused] == 0} { error $message }
+    foreach name [dict keys $refused] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "Net $name of DRT-1010 not found" }
+      eco_unroute $net
+    }
+    puts "Nets refused by the router and routed again: [dict size $refused]"
+  }
+  error "Detailed routing still refused after $attempt attempts"
+}
+eco_detailed_route
+
+# ANTENNAS
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  eco_detailed_route
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+# The repaired nets are extracted again before the last report.
+eco_extract 6_eco
+eco_report "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
