@@ -330,6 +330,14 @@ The flow's own SDC gives ``scan_en`` six cycles for setup. It changes only in
 shift mode, whose period of 50 ns is six functional periods, and it is held
 at 0 in func. The sign-off SDCs of both modes have no such exception.
 
+The tile's Liberty view times ``scan_in`` against ``clk`` whatever
+``scan_en`` is, although the tile samples the pin only in shift. The top's
+``func`` and ``mbist`` SDCs therefore declare setup to the tiles' ``scan_in``
+pins false, and keep their hold checks. ``check-scan-in-false`` is the proof
+on the routed tile netlist: with ``scan_en`` at 0 no ``scan_in`` bit reaches
+a register, clock gate, macro or output. The flow's SDC gives the same pins
+six cycles, as it gives ``scan_en``.
+
 Implementation
 --------------
 
@@ -341,16 +349,27 @@ Scan chains
 
 Every flop is swapped for a scan flop at the floorplan, before the power
 grid, and the chains are stitched by location after global placement
-(``flow/common/stitch.tcl``). The flops are cut into equal slices by x and
-each slice is walked in 20 um stripes of alternating direction.
+(``flow/common/stitch.tcl``). The flops are cut into equal slices and each
+slice is walked in 20 um stripes of alternating direction.
 
 - ``tf_tile`` has four chains of 1,630 or 1,631 flops from ``scan_in[j]`` to
-  ``scan_out[j]``, each behind a port buffer at both ends.
-- ``tf_top`` has eight chains. Chain ``c`` runs through its own segment of
-  about 640 top flops, then tile chains ``c`` and ``c + 8`` with a lockup
-  latch after each, then its tail flop (3,900 flops in all). The links,
-  latches and tail flops are RTL. The reset synchronizer heads chain 0, so
-  no chain ends on its first stage.
+  ``scan_out[j]``, each behind a port buffer at both ends. Its slices are
+  taken by x.
+- ``tf_top`` has eight chains. Chain ``c`` runs from ``scan_in[c]`` through
+  tile chains ``c`` and ``c + 8`` with a lockup latch after each, then its
+  tail flop, and then its own segment of about 640 top flops to
+  ``scan_out[c]`` (3,900 flops in all). The links, latches and tail flops are
+  RTL, so the segment changes only the driver of ``scan_out[c]``, which is
+  listed as inserted. The segments are bands by y, walked in upright stripes
+  from the east edge towards the scan ports on the west edge. The reset
+  synchronizer heads chain 0's segment, so no chain ends on its first stage.
+
+A lockup latch opens on the falling edge, so the wire after it has half a
+period and the wire before it a whole one. Each latch is therefore placed
+beside the tile ``scan_in`` pin that it drives, and the last latch of a
+chain and its tail flop beside the source tile's ``scan_out`` pin
+(``flow/tf_top/scan_links.tcl``). In run top-r9 the latches stood beside
+the source tiles, and the 3 mm after them missed setup by 0.5 ns.
 
 Clock tree
 ~~~~~~~~~~
@@ -371,7 +390,10 @@ up its branch to the net whose arrival is nearest its target:
 - a tile clock, 1.9 ns ahead, the latency of the tile's own tree at the slow
   corner, so that the tile's registers line up with the top's.
 
-Hold is then repaired with both corners loaded.
+A pin is never moved onto a net that already drives eight, because the
+fanout limit holds on clock nets too. A lockup latch that the builder hangs
+on a trunk net far from its driver is moved to the nearest leaf net of the
+ungated tree. Hold is then repaired with both corners loaded.
 
 Floorplan and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -384,6 +406,26 @@ layer adjustments of 0.35, 0.1, 0.1 and 0.05, and the tile on Metal2 to
 Metal4 with 0.65, 0.15 and 0.15. Both flows hold every net to 0.75 ns of
 slew, well under the kit's 2.5 ns, and fill with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, because the decap cells break rule M1.b.
+
+Parasitics and the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads 12% more wire capacitance at the slow corner and 12% less at
+the fast one than the platform's nominal values. At the top that hid 0.4 ns
+of setup on millimetre paths from the flow, so the top's flow scales the
+per-unit capacitance the same way for each corner
+(``flow/tf_top/layer_rc.tcl``).
+
+The routed top is repaired by ``make top-eco`` (``flow/tf_top/eco.tcl``) in
+a flow variant of its own, which sign-off reads. It extracts the routed
+wires with the platform's OpenRCX rules, scaled per corner as above, then
+splits any clock net with more than eight sinks, moves stray lockup clocks
+to a leaf net, and runs ``repair_design`` with 10% slew and capacitance
+margin, setup repair and hold repair with 50 ps of margin. Unchanged cells
+are locked during legalization, and only the nets of new, resized and moved
+cells are routed again. The router cannot read back some of its own pin
+patches at macro and port pins (DRT-1010), so those nets are routed again
+as well.
 
 RTL freeze
 ~~~~~~~~~~

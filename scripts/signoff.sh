@@ -29,7 +29,7 @@ step() {
 # BUILD
 step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$jobs
 step tile_views make tile-abstract NUM_CORES=$jobs
-step top_build make top-synth top-floorplan top-place top-cts top-route top-final top-eco NUM_CORES=$jobs
+step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$jobs
 
 # SIGN-OFF
 step tile_signoff signoff run signoff/tf_tile.toml -j "$jobs" --record

@@ -19,8 +19,8 @@ to_ns = "$window_end"
 
 [files]
 synth = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/1_2_yosys.v"
-odb = "build/flow/tf_top/results/ihp-sg13g2/tf_top/eco/6_final.odb"
-gds = "build/flow/tf_top/results/ihp-sg13g2/tf_top/eco/6_final.gds"
+odb = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/6_final.odb"
+gds = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

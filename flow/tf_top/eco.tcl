@@ -157,12 +157,43 @@ dict for {name net} $touched {
   eco_unroute $net
 }
 puts "Nets routed again: [dict size $touched]"
+
+# The router cannot read back some of its own pin patches at macro and port
+# pins: a path that opens on an extended point and holds one more point
+# before the next path is taken for a diagonal (DRT-1010). Those nets lose
+# their wires too.
+proc eco_unreadable {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    lappend ops $op
+  }
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+  for {set index 0} {$index + 3 < [llength $ops]} {incr index} {
+    lassign [lrange $ops $index [expr {$index + 3}]] first second third fourth
+    if {$first == $odb::dbWireDecoder_PATH && $second == $odb::dbWireDecoder_POINT_EXT
+        && $third == $odb::dbWireDecoder_POINT && $fourth in $starts} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unreadable 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[eco_unreadable $net]} {
+    eco_unroute $net
+    incr unreadable
+  }
+}
+puts "Nets with unreadable pin patches routed again: $unreadable"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router refuses to read back some of its own pin patches at macro and
-# port pins (DRT-1010) on nets that were never touched. Those nets lose
-# their wires too, and the route is run again.
+# Should the router still refuse a wire (DRT-1010), that net loses its wire
+# too and the route is run again.
 proc eco_detailed_route {} {
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
