@@ -416,16 +416,16 @@ of setup on millimetre paths from the flow, so the top's flow scales the
 per-unit capacitance the same way for each corner
 (``flow/tf_top/layer_rc.tcl``).
 
-The routed top is repaired by ``make top-eco`` (``flow/tf_top/eco.tcl``) in
-a flow variant of its own, which sign-off reads. It extracts the routed
-wires with the platform's OpenRCX rules, scaled per corner as above, then
-splits any clock net with more than eight sinks, moves stray lockup clocks
-to a leaf net, and runs ``repair_design`` with 10% slew and capacitance
-margin, setup repair and hold repair with 50 ps of margin. Unchanged cells
-are locked during legalization, and only the nets of new, resized and moved
-cells are routed again. The router cannot read back some of its own pin
-patches at macro and port pins (DRT-1010), so those nets are routed again
-as well.
+``make top-eco`` (``flow/tf_top/eco.tcl``) is meant to repair the routed
+top in a flow variant of its own. It extracts the routed wires with the
+platform's OpenRCX rules, scaled per corner as above, splits any clock net
+with more than eight sinks, moves stray lockup clocks to a leaf net, and
+runs ``repair_design`` with 10% slew and capacitance margin, setup repair
+and hold repair with 50 ps of margin. On the layout of run top-r9 it brought
+setup from -0.395 to +0.052 ns and inserted 102 hold buffers, but the
+detailed router then refused to read back its own pin patches at macro and
+port pins (DRT-1010) on about 100 nets a round, and the stage stopped after
+four rounds. Sign-off therefore still reads the flow's own final database.
 
 RTL freeze
 ~~~~~~~~~~

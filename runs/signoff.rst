@@ -36,4 +36,17 @@ counts activity over the march test only, 4,171 to 46,832 ns. It gives
 The tile's sign-off run was in progress then, so the tiles' share is an
 estimate from their views.
 
-Not run: a second whole run of the top after the fixes of commit 4f0873a.
+Top-s2 was a second whole run on top-r9 after commit 4f0873a. Every check
+but drc reported: gatesim, structure, crossings and lvs passed, and slack,
+electrical, clocks, equiv and rtl failed as in top-s1. Two DRC decks
+(wells, active and gate rules, and the latch-up rules LU.c and LU.c1) were
+still running after five hours and the run was stopped, so it has no
+verdict and no record.
+
+Top-v2 ran slack, electrical, clocks, equiv, rtl, structure, crossings,
+routing and antenna on the layout of top-r10 (commit 77c6831). Equiv and
+rtl pass, since the scan segments now follow the tail flops. Setup misses
+by 1.002 ns on the six links from a chain's last lockup latch to its tail
+flop, hold by 0.255 ns (slow) and 0.094 ns (fast) at scan inputs of the
+track merge, one SRAM ``A_DIN`` pin has 0.712 ns of slew, and ten register
+clock pins in the road input block have 328 ps.

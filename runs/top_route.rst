@@ -77,3 +77,12 @@ DRT violations at the end           --         --         --         0
 =================================== ========== ========== ========== ==========
 
 The sign-off run of top-r9 (top-s1) is in ``signoff.rst``.
+
+Run top-r10 stitches each top scan segment after its tail flop, places the
+lockup latches beside the pins they drive, and reads 12% more wire
+capacitance at the slow corner and 12% less at the fast one, as sign-off
+does. Global routing ended with no overflow, setup -0.12 ns and hold
++0.03 ns after repair, and detailed routing with no violations after its
+antenna rounds. The final database has 71.7% utilization of the core less
+the macros and 18,991 cells without buffers. Its checks are run top-v2 in
+``signoff.rst``.

@@ -26,9 +26,13 @@ size, budgets and the implementation), `design_review.rst`,
 
 `tf_tile` is signed off: run tile-s4, `signoff run signoff/tf_tile.toml`,
 ends in SIGNOFF PASS on the layout of run tile-r5 with the RTL at commit
-4f0873a (`runs/excerpts/tf_tile_signoff_s4.txt`). `tf_top` is not signed off: its first whole run, top-s1 on the layout of run
-top-r9 (commit bf98276), ends in SIGNOFF FAIL, with the failures listed under
-Status. The figures for `tf_top` below come from top-s1.
+4f0873a (`runs/excerpts/tf_tile_signoff_s4.txt`). `tf_top` is not signed
+off. Its first whole run, top-s1 on the layout of run top-r9 (commit
+bf98276), ends in SIGNOFF FAIL, and its second, top-s2 on the same layout,
+was stopped after five hours in two DRC decks. The layout of run top-r10
+(commit 77c6831, checks of run top-v2 only) clears equiv and rtl and is
+listed under Status. The figures for `tf_top` in the table come from
+top-s1 unless they name top-v2.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -60,31 +64,30 @@ both levels, and `tf_tile` signed off. The RTL is frozen at commit
 
 Open, and listed in `signoff/pending`:
 
-- `tf_top` setup misses by 0.506 ns in func and mbist, on the scan links
-  from a lockup latch into a tile's `scan_in` (the tile's view times
-  `scan_in` whatever `scan_en` is), and by 0.395 ns on functional paths from
-  the road buffer head to the constant address registers, 137 endpoints.
-  Hold misses by 0.140 ns at the slow corner on scan inputs in the
-  dispatch. Flat timing shows the same classes (-0.599 and -0.193 ns).
-- `tf_top` equiv and rtl: the eight tile `scan_in` pins, which each top scan
-  segment now drives, differ from the synthesized netlist. The fix is to
-  stitch each top segment after its tail flop, which needs a new placement.
-- `tf_top` electrical and clocks: six SRAM `A_BIST_DIN` pins at 0.617 ns of
-  slew (limit 0.595 ns), seven clock buffers with fanout 16, and ten lockup
-  latch clock pins at 329 ps of slew.
-- The top's DRC (KLayout, the kit's deck over the merged GDS) had not
-  finished when this was written; every rule finished so far had 0 errors.
-- Gatesim, structure and crossings failed in top-s1 and pass since (partial
-  run of the same checks after commit 4f0873a); a whole run has not been
-  repeated.
+- `tf_top` setup misses by 1.002 ns in func and mbist on the six links from
+  a chain's last lockup latch to its tail flop, and hold by 0.255 ns at the
+  slow corner on scan inputs of the track merge (run top-v2 on top-r10).
+  The scan links into the tiles now meet setup, since setup to the tiles'
+  `scan_in` pins is false in func and mbist, with `check-scan-in-false` as
+  the proof. Flat timing has not been run on top-r10.
+- `tf_top` electrical and clocks: one SRAM `A_DIN` pin at 0.712 ns of slew
+  (limit 0.595 ns), and ten register clock pins in the road input block at
+  328 ps of slew (top-v2).
+- The top's DRC: two decks of the kit's rules (wells, active and gate, and
+  latch-up) ran over five hours on the merged GDS of top-r9 without
+  finishing, in both top-s1 and top-s2. The other decks reported 0 errors.
+  top-r10 has not been through DRC, LVS, power or IR.
+- `make top-eco`, a scripted ECO on the routed top, repaired setup on
+  top-r9 (-0.395 to +0.052 ns) and inserted 102 hold buffers, but the
+  detailed router then refused to read back its own pin patches at macro
+  and port pins (DRT-1010) round after round, so the stage stops and
+  sign-off reads the flow's own database.
 - The size is about 185,000 placed cells, against the customer's estimate of
   119,000: four tiles is the fewest that the plan's size analysis allows
   (plan, Size).
 - The tile's current check sees no current on its Metal5 straps, since the
   `ir` check feeds the tile over their pin shapes, and the top's TopMetal2
   likewise, so those layers are not really judged.
-
-## Layout of the repository
 
 ## Layout of the repository
 
