@@ -12,6 +12,13 @@ workload = "test=workload"
 window_start = "run_start_ns"
 window_end = "run_end_ns"
 
+# The kit's extra DRC rules are left out at the top, as a release run of a
+# design over 10,000 cells leaves them out. On the merged top GDS two of their
+# decks (well, active and gate rules; latch-up) ran for over five hours
+# without finishing. The tile runs them in full.
+[decks]
+extra_rules = false
+
 [power]
 workload = "$workload"
 from_ns = "$window_start"
