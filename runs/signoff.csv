@@ -17,3 +17,22 @@ tf_tile,setup_slack_ns,0.288471
 tf_tile,synth_cells,31078
 tf_tile,timed_endpoints,26304
 tf_tile,wire_length_um,2.08366e+06
+tf_top,bench_combinations_per_tile_cycle,0.9977
+tf_top,bench_cycles,7318
+tf_top,bench_march_end_ns,46832
+tf_top,bench_march_start_ns,4170.9
+tf_top,bench_run_end_ns,60852.7
+tf_top,bench_run_start_ns,0
+tf_top,cell_area_um2,705872
+tf_top,core_area_um2,9.91404e+06
+tf_top,die_area_um2,9.97892e+06
+tf_top,excepted_endpoints,544
+tf_top,exceptions,9
+tf_top,hold_slack_ns,-0.255492
+tf_top,max_delays_ns,8.316
+tf_top,period_ns,8.316
+tf_top,power_mw,185.328
+tf_top,setup_slack_ns,-1.00162
+tf_top,synth_cells,12760
+tf_top,timed_endpoints,42705
+tf_top,wire_length_um,7.08202e+06

@@ -3,7 +3,8 @@ Sign-off runs
 
 Each run is a whole ``signoff run`` with ``--record`` unless it says
 otherwise. The summary lines of the passing tile run are in
-``excerpts/tf_tile_signoff_s4.txt``.
+``excerpts/tf_tile_signoff_s4.txt``, and those of top-s3 in
+``excerpts/tf_top_signoff_s3.txt``.
 
 ============ ======== ====================== =========== ============================================
 run          level    layout, RTL            verdict     failed checks
@@ -19,6 +20,9 @@ top-s1       tf_top   top-r9, RTL 30b8b3c    FAIL        slack, electrical, cloc
 top-v1       tf_top   top-r9, RTL 4f0873a    (partial)   structure, crossings and gatesim pass; equiv
                                                          and rtl fail as in top-s1
 top-mbist    tf_top   top-r9                 (partial)   power and ir only, with the MBIST run
+top-v2       tf_top   top-r10                (partial)   slack, electrical, clocks
+top-s3       tf_top   top-r10, RTL 4f0873a   OPEN        slack, electrical, clocks, drc (NW.b1), all
+                                                         four in ``signoff/pending``
 ============ ======== ====================== =========== ============================================
 
 Top-s1 timed the top by the tile's Liberty views, so its slack leaves out
@@ -50,3 +54,21 @@ by 1.002 ns on the six links from a chain's last lockup latch to its tail
 flop, hold by 0.255 ns (slow) and 0.094 ns (fast) at scan inputs of the
 track merge, one SRAM ``A_DIN`` pin has 0.712 ns of slew, and ten register
 clock pins in the road input block have 328 ps.
+
+Top-s3 is the first whole run of the top that reached its verdict,
+SIGNOFF OPEN with 26 checks passed, on the layout of top-r10 at commit
+0e5b1c1. From that commit the top's configuration leaves out the kit's extra
+DRC rules, as a release of a design over 10,000 cells does, since two of
+their decks ran over five hours in top-s2. The main decks took about 15
+minutes and the whole run 27 (``-j 8``). Slack, electrical and clocks fail
+as in top-v2. DRC finds 1,040 markers of rule NW.b1 along the lower edge of
+the four road buffer macros, where the standard cell row below keeps its
+n-well 1.79 um from the macro's::
+
+    fail rule/NW.b1: 1040 of '5.1.NW.b1 : Min. PWell width between NWell
+    regions (different net) is 1.8 um' at (4615.31, 1021.88) in tf_top, ...
+
+The row under those macros holds fill cells only (and three clock buffers),
+so the fix is to cut it (``flow/tf_top/macros.tcl``, halo 2.5 um in y).
+LVS matches with the tiles and SRAMs as checked black boxes, IR drop is
+0.29%, and power 185.3 mW with the workload.
