@@ -14,4 +14,11 @@ source [file join [file dirname [info script]] tf_top_common.tcl]
 # scan_en is. The tile's netlist has no path from scan_in to a register, a
 # macro or an output once scan_en is 0 (check-scan-in-false). Hold stays
 # checked, as in shift mode.
-set_false_path -setup -to [get_pins g_tile*/scan_in*]
+# Flat timing reads the tile's netlist, where these are hierarchical pins
+# and the paths run on through them to the tile's scan flops.
+set tile_scan_in [get_pins g_tile*/scan_in*]
+if {[get_property [lindex $tile_scan_in 0] is_hierarchical]} {
+  set_false_path -setup -through $tile_scan_in
+} else {
+  set_false_path -setup -to $tile_scan_in
+}
