@@ -371,6 +371,14 @@ chain and its tail flop beside the source tile's ``scan_out`` pin
 (``flow/tf_top/scan_links.tcl``). In run top-r9 the latches stood beside
 the source tiles, and the 3 mm after them missed setup by 0.5 ns.
 
+Global placement buffers long nets before the hook runs, so a moved cell
+would keep repeaters placed for its old position. In run top-r10 a last
+latch reached its tail flop, a few microns away, through nine buffers and
+8 mm of wire, and missed setup by 1.0 ns. The hook therefore removes every
+buffer chain on a moved cell's pins and moves the tie cells that serve only
+that cell, and placement's repair buffers the new nets again (93 buffers
+and 24 tie cells in run top-r11).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -393,7 +401,11 @@ up its branch to the net whose arrival is nearest its target:
 A pin is never moved onto a net that already drives eight, because the
 fanout limit holds on clock nets too. A lockup latch that the builder hangs
 on a trunk net far from its driver is moved to the nearest leaf net of the
-ungated tree. Hold is then repaired with both corners loaded.
+ungated tree. Every clock net is then held to 500 um of wire between
+buffers, since the stock limit of 1,388 um, taken from the Liberty slew,
+left a leaf net 2 mm wide in the road input block at 328 ps of slew at the
+typical corner (limit 150 ps, run top-v2). Hold is then repaired with both
+corners loaded.
 
 Floorplan and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -410,11 +422,61 @@ slew, well under the kit's 2.5 ns, and fill with ``sg13g2_fill_1`` and
 Parasitics and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off reads 12% more wire capacitance at the slow corner and 12% less at
-the fast one than the platform's nominal values. At the top that hid 0.4 ns
-of setup on millimetre paths from the flow, so the top's flow scales the
-per-unit capacitance the same way for each corner
-(``flow/tf_top/layer_rc.tcl``).
+The platform's per-unit wire values were fitted on small blocks. On the
+routed top they read Metal5 at 0.086 fF/um, where sign-off's extraction
+gives about 0.22 fF/um, and the lower metals at up to 2.5 ohm/um, where it
+gives about 1. The flow therefore misjudged the top's millimetre nets both
+ways: a detour through nine buffers read 1.4 ns at global routing and
+4.1 ns at sign-off, and the long clock wire into a moved clock gate read
+0.24 ns slower than at sign-off, which hid 0.26 ns of hold (run top-v2 on
+top-r10). The top's flow now takes Metal2 to Metal5, and the estimate for
+unrouted nets, from a least-squares fit of that extraction
+(``scripts/rc_fit/fit_layer_rc.py``, output ``flow/tf_top/layer_rc_fit.tcl``).
+
+.. list-table:: Wire values fitted to sign-off's extraction of top-r10 (typical corner)
+   :header-rows: 1
+
+   * - layer
+     - share of wire
+     - R (ohm/um)
+     - C (fF/um)
+     - platform R
+     - platform C
+   * - Metal2
+     - 11%
+     - 1.09
+     - 0.145
+     - 2.54
+     - 0.169
+   * - Metal3
+     - 41%
+     - 0.90
+     - 0.212
+     - 1.54
+     - 0.183
+   * - Metal4
+     - 9%
+     - 0.74
+     - 0.179
+     - 0.63
+     - 0.166
+   * - Metal5
+     - 39%
+     - 0.96
+     - 0.223
+     - 0.68
+     - 0.086
+
+The capacitance fit is within -16% and +18% on four nets in five; the
+resistance fit is looser (-74% to +37%), since a net's sum of resistors also
+holds its vias. Sign-off reads 12% more capacitance at the slow corner and
+12% less at the fast one, and the same resistance, so the flow scales the
+capacitance the same way (``flow/tf_top/layer_rc.tcl``). The stock detailed
+placement step reads the platform's values again after the design, so the
+top's hook there reads its own once more. The top's flow also keeps 0.1 ns
+of hold margin and 15% of slew margin, because sign-off found hold 0.29 ns
+and an SRAM data pin's slew 20% worse than the flow's last estimate on
+top-r10.
 
 ``make top-eco`` (``flow/tf_top/eco.tcl``) is meant to repair the routed
 top in a flow variant of its own. It extracts the routed wires with the

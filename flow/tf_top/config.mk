@@ -86,7 +86,14 @@ export STITCH_SYNC_PATTERN = *u_reset_sync*
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off found hold 0.29 ns worse than the flow's last estimate on top-r10,
+# where a moved clock gate's long wire was misjudged; with the fitted wire
+# parasitics (layer_rc.tcl) the flow keeps 0.1 ns in hand.
+export HOLD_SLACK_MARGIN = 0.1
+# An SRAM data pin read 0.712 ns of slew at sign-off against its limit of
+# 0.595 ns, which the flow had passed; the fit still reads capacitance up to
+# 16% low on a tenth of the nets.
+export SLEW_MARGIN = 15
 
 # CLOCK TREE
 # The tree builder read the macros' insertion delays from their views and
@@ -102,6 +109,8 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # at the slow corner (tile sign-off run, clock_latency_ns).
 export MACRO_CLOCK_LEAD_SRAM = 0.7
 export MACRO_CLOCK_LEAD_TILE = 1.9
+# Longest clock wire without a buffer, after the tree (macro_clocks.tcl).
+export TOP_CLOCK_MAX_WIRE_UM = 500
 export FLOW_SDC = $(SDC_FILE)
 
 # ROUTING

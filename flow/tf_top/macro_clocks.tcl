@@ -191,7 +191,10 @@ foreach latch [$block getInsts] {
 puts "Lockup latches moved to a leaf net: $moved"
 
 estimate_parasitics -placement
-repair_clock_nets
+# The stock length (1,388 um, from the Liberty slew) left a leaf net 2 mm
+# wide in the road input block at 328 ps of slew at the typical corner,
+# against the clock slew limit of 150 ps.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE_UM)
 estimate_parasitics -placement
 sta::worst_slack -max
 puts [format "After repair of the clock nets: ungated registers %.3f ns, gated ones %.3f ns" \

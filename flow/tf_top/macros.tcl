@@ -162,7 +162,11 @@ puts [format "Channel A %.2f um, channel B %.2f um (%.2f under the road buffer)"
 # HALOS
 # Rows are cut one site row past each macro edge. Every pin edge is on a
 # row boundary, so the first row of cells starts 3.78 um from the pins.
-cut_rows -halo_width_x 2.4 -halo_width_y 1.0
+# The second row's lower edges are off the row grid. With a halo of 1.0 um
+# the row under each road buffer macro kept its n-well 1.79 um from the
+# macro's, against the 1.8 um of rule NW.b1 (1,040 markers in run top-s3),
+# so rows within 2.5 um of a macro are cut.
+cut_rows -halo_width_x 2.4 -halo_width_y 2.5
 
 # MACRO GAPS
 # Hard blockages keep cells out of the gaps between neighbouring SRAMs, so

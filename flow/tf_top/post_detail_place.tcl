@@ -1,3 +1,8 @@
+# WIRE PARASITICS
+# The stock step reads the platform's wire parasitics after the design, so
+# the top's own are read again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR
 # The constant and road-buffer pins sit up to 3 mm from dispatch, and their
 # nets need repeaters that the placement's slew repair does not add. Hold is

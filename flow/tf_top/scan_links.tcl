@@ -26,6 +26,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Global placement buffers its long nets before this step, so the moved
+# cells would keep the buffers that were placed for their old places: on
+# top-r10 a lockup beside its tail flop reached it through nine buffers and
+# 8 mm of wire (setup -1.0 ns at sign-off). Each buffer chain on a moved
+# cell's pins is taken out here, and placement's repair buffers the new
+# nets again. Tie cells that serve only a moved cell move with it.
+proc scan_link_unbuffer {buffer} {
+  set in [[$buffer findITerm A] getNet]
+  set out [[$buffer findITerm X] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} { return 0 }
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  return 1
+}
+
+proc scan_link_is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Buffers between a moved cell's pin and the next cell that is not a
+# buffer with a single load, in either direction.
+proc scan_link_chain {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return $buffers }
+  if {[$iterm isInputSignal]} {
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![scan_link_is_buffer [$driver getInst]]} break
+      set loads 0
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+      if {$loads != 1} break
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+  } else {
+    while {[llength [$net getBTerms]] == 0} {
+      set loads {}
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { lappend loads $load } }
+      if {[llength $loads] != 1 || ![scan_link_is_buffer [[lindex $loads 0] getInst]]} break
+      set buffer [[lindex $loads 0] getInst]
+      lappend buffers $buffer
+      set net [[$buffer findITerm X] getNet]
+      if {$net eq "NULL"} break
+    }
+  }
+  return $buffers
+}
+
+proc scan_link_clean {block insts} {
+  set removed 0
+  set ties 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        foreach buffer [scan_link_chain $iterm] { incr removed [scan_link_unbuffer $buffer] }
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {[llength [$net getITerms]] != 2} continue
+      set loc [$inst getLocation]
+      [$driver getInst] setLocation [lindex $loc 0] [expr {[lindex $loc 1] - 3780}]
+      [$driver getInst] setPlacementStatus PLACED
+      incr ties
+    }
+  }
+  return [list $removed $ties]
+}
+
 set chains [dict size $tails]
 set placed 0
 dict for {link latch} $latches {
@@ -44,4 +121,6 @@ dict for {link latch} $latches {
   $latch setPlacementStatus PLACED
   incr placed
 }
+lassign [scan_link_clean $block [concat [dict values $latches] [dict values $tails]]] removed ties
+puts "Scan links: $removed buffers from before the move taken out, $ties tie cells moved"
 puts "Scan links placed: $placed cells, [dict size $latches] lockups, $chains tail flops, [dict size $tiles] tiles"
