@@ -478,16 +478,25 @@ of hold margin and 15% of slew margin, because sign-off found hold 0.29 ns
 and an SRAM data pin's slew 20% worse than the flow's last estimate on
 top-r10.
 
-``make top-eco`` (``flow/tf_top/eco.tcl``) is meant to repair the routed
-top in a flow variant of its own. It extracts the routed wires with the
-platform's OpenRCX rules, scaled per corner as above, splits any clock net
-with more than eight sinks, moves stray lockup clocks to a leaf net, and
-runs ``repair_design`` with 10% slew and capacitance margin, setup repair
-and hold repair with 50 ps of margin. On the layout of run top-r9 it brought
-setup from -0.395 to +0.052 ns and inserted 102 hold buffers, but the
-detailed router then refused to read back its own pin patches at macro and
-port pins (DRT-1010) on about 100 nets a round, and the stage stopped after
-four rounds. Sign-off therefore still reads the flow's own final database.
+``make top-eco`` (``flow/tf_top/eco.tcl``) repairs the routed top in a flow
+variant of its own, and sign-off and the project's checks read that
+variant. It extracts the routed wires with the platform's OpenRCX rules,
+scaled per corner as above, splits any clock net with more than eight
+sinks, moves stray lockup clocks to a leaf net, repairs setup and hold with
+50 ps of margin, legalizes only the new and resized cells, routes their nets
+again and runs up to five rounds of antenna repair. It runs no
+``repair_design``, because the resizer has no parasitics for the nets that
+the edits create and takes wire load models for them: on top-r12 that
+left slews of up to 2.6 ns and setup at -0.028 ns after routing.
+
+The extractor rewrites every wire of the database in driver order, and the
+detailed router reads such wires back with diagonals at turns (DRT-1010)
+and, after a path's second via, on the wrong layer. Extraction therefore
+runs in a child process on the database file, and the stage stops if any
+wire is found in extraction order before routing. On top-r12 the ECO split
+four clock nets with eight buffers, mended the two antenna nets, and ended
+at +0.003 ns setup and +0.050 ns hold by its own extraction, in three
+detailed routes of about four minutes each.
 
 RTL freeze
 ~~~~~~~~~~

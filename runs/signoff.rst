@@ -3,8 +3,8 @@ Sign-off runs
 
 Each run is a whole ``signoff run`` with ``--record`` unless it says
 otherwise. The summary lines of the passing tile run are in
-``excerpts/tf_tile_signoff_s4.txt``, and those of top-s3 in
-``excerpts/tf_top_signoff_s3.txt``.
+``excerpts/tf_tile_signoff_s4.txt``, and those of top-s3, top-s4 and top-s5 in ``excerpts/tf_top_signoff_s3.txt``
+and the two files after it.
 
 ============ ======== ====================== =========== ============================================
 run          level    layout, RTL            verdict     failed checks
@@ -23,6 +23,10 @@ top-mbist    tf_top   top-r9                 (partial)   power and ir only, with
 top-v2       tf_top   top-r10                (partial)   slack, electrical, clocks
 top-s3       tf_top   top-r10, RTL 4f0873a   OPEN        slack, electrical, clocks, drc (NW.b1), all
                                                          four in ``signoff/pending``
+top-s4       tf_top   top-r12, RTL 4f0873a   FAIL        antenna (2 nets), electrical (clock fanout),
+                                                         and the stale pending rows of top-s3
+top-s5       tf_top   top-r12 ECO,           PASS        none
+                      RTL 4f0873a
 ============ ======== ====================== =========== ============================================
 
 Top-s1 timed the top by the tile's Liberty views, so its slack leaves out
@@ -72,3 +76,44 @@ The row under those macros holds fill cells only (and three clock buffers),
 so the fix is to cut it (``flow/tf_top/macros.tcl``, halo 2.5 um in y).
 LVS matches with the tiles and SRAMs as checked black boxes, IR drop is
 0.29%, and power 185.3 mW with the workload.
+
+Top-s4 is the whole run on top-r12 at commit 07ba674, with the pending list
+of top-s3. Setup (+0.019 ns), hold (+0.124 ns slow, +0.015 ns fast), clock
+slew (139 ps at the typical corner), the SRAM pin slews and DRC all pass,
+so slack, clocks and drc fail only on their stale pending rows, which were
+then removed. Two nets break the antenna ratio after the flow's last diode
+round, and four clock buffers at the roots of the track merge's ``out_clk``
+branches drive 16 sinks::
+
+    fail nets: 2 nets break an antenna rule: net6974 on Metal2 at
+    u_road_in/word[78]$_DFF_P_/D (ratio 235.99, at most 200.00),
+    net36994 on Metal3 at g_const[5].u_sram/_545_/A (ratio 385.82, ...)
+    fail fanout/func/slow_1p08V_125C: 4 pins over; worst
+    clkbuf_1_0_0_u_track_merge/g_stage[0].u_stage/out_clk/X 16 (at most 8)
+
+LVS compares 745,841 instances and 34,928 nets with no fault, IR drop is
+0.29%, and power is 186.6 mW with the workload.
+
+Top-s5 is the whole run on the ECO variant of top-r12 (``make top-eco``),
+which split the four clock nets and mended the two antenna nets. It ends in
+SIGNOFF PASS with 30 checks passed and none pending::
+
+    SIGNOFF PASS tf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=================================== ========== ==========
+figure                              top-s4     top-s5
+=================================== ========== ==========
+setup WNS, slow (ns)                +0.019     +0.003
+hold WNS, slow / fast (ns)          +0.124 /   +0.156 /
+                                    +0.015     +0.046
+worst clock slew, typical (ps)      139        139
+worst fanout                        16         6
+antenna nets over the ratio         2          0
+DRC markers (main decks)            0          0
+power, workload (mW)                186.6      186.6
+static IR drop                      0.29%      0.29%
+=================================== ========== ==========
+
+The kit's extra DRC rules were not run on the top (see top-s3), the decks
+hold the tiles and SRAMs as black boxes, density was not checked, and the
+antenna check cannot judge the tile inputs, whose LEF has no gate area.

@@ -86,3 +86,74 @@ does. Global routing ended with no overflow, setup -0.12 ns and hold
 antenna rounds. The final database has 71.7% utilization of the core less
 the macros and 18,991 cells without buffers. Its checks are run top-v2 in
 ``signoff.rst``.
+
+Runs top-r11 and top-r12
+------------------------
+
+Top-s3 left four classes of misses on top-r10, and reading their paths
+gave a cause for each:
+
+- The last lockup of each chain reached its tail flop, a few microns away,
+  through nine buffers placed across 4 mm of the die. Timing-driven global
+  placement buffers long nets before the hook that moves the scan link
+  cells runs, so the moved cells kept repeaters placed for their old
+  positions. At global routing the flow read that detour at 1.4 ns, and
+  sign-off at 4.1 ns.
+- The hold misses are scan inputs of the track merge fed from the dispatch,
+  whose clock gate was moved up to a trunk net over a long wire. The flow
+  read that wire 0.24 ns slower than sign-off did.
+- The flow's wire values are the platform's. Fitted against sign-off's
+  extraction of top-r10 (17,182 nets of 50 um or more), Metal5 carries
+  0.22 fF/um against the platform's 0.086, and Metal2 and Metal3 about
+  1 ohm/um against 2.5 and 1.5. Both errors above come from that.
+- The clock slew miss is a leaf net 2 mm wide in the road input block,
+  below the stock 1,388 um limit of the clock net repair. The SRAM slew
+  miss is a data pin whose net the flow judged just inside the limit.
+
+Run top-r11 started at global placement with the fitted values, the buffer
+chains on moved cells taken out (93 buffers, 24 tie cells moved), clock
+wires held to 500 um, 0.1 ns of hold margin and 15% of slew margin. Its
+first report at placement showed setup -0.887 ns where the placement hook
+had printed +0.010 ns. The stock detailed placement step reads the
+platform's wire values after the design, so the hook judged with the old
+values, and now reads the top's own again. Top-s3's DRC result (rule NW.b1
+under the road buffer macros) then called for a new floorplan, so top-r11
+was stopped in detailed routing and top-r12 started from the macro
+placement with rows cut 2.5 um from each macro.
+
+Top-r10's placement figures are the hook's, read with the platform's wire
+values. Those of top-r12 are read with the fitted ones.
+
+=================================== ========== ==========
+figure (flow's own estimates)       top-r10    top-r12
+=================================== ========== ==========
+setup WNS at placement, slow (ns)   -1.344     +0.013
+hold WNS at placement, slow (ns)    -0.675     -0.674
+setup / hold after the tree (ns)    -1.47 /    -0.05 /
+                                    +0.04      +0.09
+GRT overflow at the end             0          0
+setup / hold at GRT after repair    -0.12 /    -0.03 /
+                                    +0.03      +0.10
+=================================== ========== ==========
+
+Detailed routing of top-r12, with its antenna rounds, took 69 minutes at 8
+threads against 167 for top-r10, and ended with no violations but two nets
+over the antenna ratio, which the last diode round did not mend. The final
+database has 71.8% utilization of the core less the macros and 18,975 cells
+without buffers. Its sign-off run is top-s4 in ``signoff.rst``: setup,
+hold, clock slew and DRC now pass, and the two antenna nets and four clock
+buffers with a fanout of 16 remain.
+
+=================================== ========== ==========
+sign-off figure                     top-s3     top-s4
+                                    (top-r10)  (top-r12)
+=================================== ========== ==========
+setup WNS, slow (ns)                -1.002     +0.019
+hold WNS, slow / fast (ns)          -0.255 /   +0.124 /
+                                    -0.094     +0.015
+worst clock slew, typical (ps)      328        139
+worst SRAM pin slew, slow (ns)      0.712      0.502
+NW.b1 markers                       1,040      0
+antenna nets over the ratio         0          2
+clock buffers over fanout 8         0          4
+=================================== ========== ==========

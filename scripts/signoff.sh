@@ -30,6 +30,7 @@ step() {
 step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$jobs
 step tile_views make tile-abstract NUM_CORES=$jobs
 step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$jobs
+step top_eco make top-eco NUM_CORES=$jobs
 
 # SIGN-OFF
 step tile_signoff signoff run signoff/tf_tile.toml -j "$jobs" --record

@@ -24,10 +24,11 @@ workload = "$workload"
 from_ns = "$window_start"
 to_ns = "$window_end"
 
+# The layout is the ECO variant of the routed top (make top-eco).
 [files]
 synth = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/1_2_yosys.v"
-odb = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/6_final.odb"
-gds = "build/flow/tf_top/results/ihp-sg13g2/tf_top/base/6_final.gds"
+odb = "build/flow/tf_top/results/ihp-sg13g2/tf_top/eco/6_final.odb"
+gds = "build/flow/tf_top/results/ihp-sg13g2/tf_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -14,10 +14,19 @@ set block [ord::get_db_block]
 # The slow corner takes 12% more wire capacitance and the fast one 12% less,
 # as in sign-off, where the flow's estimates at nominal left 0.4 ns of setup
 # unseen on millimetre paths.
-proc eco_extract {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extractor rewrites every wire in driver order, and the router reads such
+# wires with wrong layers after a second via and with diagonals at turns
+# (DRT-1010). Extraction runs in a child process on the database file, so the
+# wires here stay as the router wrote them.
+proc eco_extract {stem odb} {
   set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) >@ stdout 2>@ stderr << "
+    read_db $::env(RESULTS_DIR)/$odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  "
   foreach {corner scale} {slow 1.12 fast 0.88} {
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $::env(RESULTS_DIR)/${stem}_$corner.spef
     exec grep -q "^\\*C_UNIT $scale PF" $::env(RESULTS_DIR)/${stem}_$corner.spef
@@ -25,8 +34,7 @@ proc eco_extract {stem} {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-eco_extract 5_eco_input
+eco_extract 5_eco_input 5_eco_input.odb
 
 proc eco_report {title} {
   puts "$title"
@@ -120,9 +128,11 @@ foreach latch [$block getInsts] {
 puts "Lockup latches moved to a leaf net: $moved"
 
 # REPAIR
-# Slew is held 10% inside the limits, since the SRAMs' input limit (0.595 ns)
-# was missed by 22 ps on nets that the flow's estimates passed.
-repair_design -slew_margin 10 -cap_margin 10
+# The resizer has no parasitics for the nets that the edits above create and
+# takes wire load models for them (EST-0027). On top-r12 repair_design then
+# added 22 buffers and resized 21 drivers that, once routed, left slews of up
+# to 2.6 ns and setup at -0.028 ns, where the flow's own layout had met both
+# at sign-off. Only timing is repaired here.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
@@ -158,70 +168,26 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-# The router cannot read back some of its own pin patches at macro and port
-# pins: a path that opens on an extended point and holds one more point
-# before the next path is taken for a diagonal (DRT-1010). Those nets lose
-# their wires too.
-proc eco_unreadable {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set ops {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    lappend ops $op
-  }
-  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
-  for {set index 0} {$index + 3 < [llength $ops]} {incr index} {
-    lassign [lrange $ops $index [expr {$index + 3}]] first second third fourth
-    if {$first == $odb::dbWireDecoder_PATH && $second == $odb::dbWireDecoder_POINT_EXT
-        && $third == $odb::dbWireDecoder_POINT && $fourth in $starts} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set unreadable 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  if {[eco_unreadable $net]} {
-    eco_unroute $net
-    incr unreadable
-  }
-}
-puts "Nets with unreadable pin patches routed again: $unreadable"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Should the router still refuse a wire (DRT-1010), that net loses its wire
-# too and the route is run again.
 proc eco_detailed_route {} {
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set refused {}
-    foreach line [split $log "\n"] {
-      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} { dict set refused $name 1 }
-    }
-    if {[dict size $refused] == 0} { error $message }
-    foreach name [dict keys $refused] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} { error "Net $name of DRT-1010 not found" }
-      eco_unroute $net
-    }
-    puts "Nets refused by the router and routed again: [dict size $refused]"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isWireOrdered]} { error "Net [$net getName] has its wire in extraction order" }
   }
-  error "Detailed routing still refused after $attempt attempts"
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "Detailed routing took [expr {[clock seconds] - $start}] s"
 }
 eco_detailed_route
 
 # ANTENNAS
+# The global router holds the congested routes of the ECO, and without
+# -allow_congestion it marks the guides of the nets it gives diodes as
+# congested, which the router refuses (DRT-0352).
 set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
+while {[check_antennas] && $round < 5} {
+  repair_antennas -allow_congestion
   eco_detailed_route
   incr round
 }
@@ -234,7 +200,7 @@ check_placement -verbose
 
 # RESULT
 # The repaired nets are extracted again before the last report.
-eco_extract 6_eco
-eco_report "After the ECO"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_extract 6_eco 6_1_fill.odb
+eco_report "After the ECO"

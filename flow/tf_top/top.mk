@@ -80,7 +80,7 @@ clean-top:
 # The routed top is repaired in a variant of its own, whose 6_final files
 # sign-off and the own checks read.
 TOP_ECO = $(TOP_WORK)/results/$(PLATFORM)/tf_top/eco
-TOP_FINAL_VARIANT ?= base
+TOP_FINAL_VARIANT ?= eco
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/tf_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: top-eco
