@@ -495,8 +495,9 @@ and, after a path's second via, on the wrong layer. Extraction therefore
 runs in a child process on the database file, and the stage stops if any
 wire is found in extraction order before routing. On top-r12 the ECO split
 four clock nets with eight buffers, mended the two antenna nets, and ended
-at +0.003 ns setup and +0.050 ns hold by its own extraction, in three
-detailed routes of about four minutes each.
+at +0.003 ns setup and +0.050 ns hold by its own extraction, in two
+detailed routes of about four minutes each. Sign-off run top-s5 on that
+layout ends in SIGNOFF PASS.
 
 RTL freeze
 ~~~~~~~~~~

@@ -131,3 +131,43 @@ corner), and their hold is the worst over the corners.
      - 0 (DRT); sign-off drc not finished
      - 7,098,312 with macros
      - ``top_route.rst``, ``signoff.rst``
+   * - top-r10
+     - tf_top
+     - GDS, sign-off top-s3
+     - -1.002 (sign-off)
+     - -3.621
+     - -0.255 (slow), -0.094 (fast)
+     - 0
+     - 1,040 NW.b1 (sign-off)
+     - 705,872
+     - ``top_route.rst``, ``signoff.rst``
+   * - top-r11
+     - tf_top
+     - detailed routing, stopped
+     - +0.002 at placement
+     - 0.000
+     - --
+     - 0
+     - not run
+     - --
+     - ``top_route.rst``
+   * - top-r12
+     - tf_top
+     - GDS, sign-off top-s4
+     - +0.019 (sign-off)
+     - 0.000
+     - +0.015
+     - 0
+     - 0 (sign-off)
+     - 715,186
+     - ``top_route.rst``, ``signoff.rst``
+   * - top-r12 ECO
+     - tf_top
+     - GDS, sign-off top-s5, SIGNOFF PASS
+     - +0.003 (sign-off)
+     - 0.000
+     - +0.046
+     - 0
+     - 0 (sign-off)
+     - 715,614
+     - ``top_route.rst``, ``signoff.rst``

@@ -157,3 +157,13 @@ NW.b1 markers                       1,040      0
 antenna nets over the ratio         0          2
 clock buffers over fanout 8         0          4
 =================================== ========== ==========
+
+The ECO stage (``make top-eco``) then repaired the routed top-r12 with its
+own extraction: eight buffers split the four clock nets of fanout 16, setup
+repair swapped one pair of pins, four hold buffers went in, and the two
+antenna nets took diodes. Its two detailed routes, the second after the
+antenna round, took 226 and 219 s at 8 threads, with no violation left. A first try,
+which also ran ``repair_design``, added 22 buffers on nets that the resizer
+judged by wire load models and ended at -0.028 ns setup with slews of up to
+2.6 ns, so the stage no longer runs it. Sign-off run top-s5 on the result
+ends in SIGNOFF PASS.

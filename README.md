@@ -12,7 +12,7 @@ tracks onto a 128-bit output, and runs the memory BIST.
 
 ![tf_top routed: SRAM rows above, four tiles below](doc/images/tf_top_routed.png)
 
-`tf_top` at the final stage of run top-r9, fill cells in grey: the first
+`tf_top` at the final stage of run top-r12, fill cells in grey: the first
 SRAM row with its centre gap at the north edge, channel A, the second row
 with the road buffer, channel B, and the four tiles. The black strips are
 the blocked 28.8 um gaps between neighbouring macros.
@@ -24,70 +24,75 @@ size, budgets and the implementation), `design_review.rst`,
 
 ## Targets and results
 
-`tf_tile` is signed off: run tile-s4, `signoff run signoff/tf_tile.toml`,
-ends in SIGNOFF PASS on the layout of run tile-r5 with the RTL at commit
-4f0873a (`runs/excerpts/tf_tile_signoff_s4.txt`). `tf_top` is not signed
-off. Its first whole run, top-s1 on the layout of run top-r9 (commit
-bf98276), ends in SIGNOFF FAIL, and its second, top-s2 on the same layout,
-was stopped after five hours in two DRC decks. The layout of run top-r10
-(commit 77c6831, checks of run top-v2 only) clears equiv and rtl and is
-listed under Status. The figures for `tf_top` in the table come from
-top-s1 unless they name top-v2.
+Both levels are signed off. `tf_tile`: run tile-s4, `signoff run
+signoff/tf_tile.toml`, ends in SIGNOFF PASS on the layout of run tile-r5
+with the RTL at commit 4f0873a (`runs/excerpts/tf_tile_signoff_s4.txt`).
+`tf_top`: run top-s5 ends in SIGNOFF PASS, 30 checks, on the layout of run
+top-r12 after its ECO stage (`make top-eco`), built from commit 07ba674 with
+the ECO script of commit 98bc856 (`runs/excerpts/tf_top_signoff_s5.txt`).
+The earlier top runs are in `runs/signoff.rst`. The figures for `tf_top`
+below come from top-s5 unless they say otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns (sign-off, func); top -0.506 ns (scan links into the tiles in func), -0.395 ns on functional paths; flat -0.599 ns | tile-s4, top-s1, flat timing |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast), +0.192 ns (slow); top -0.140 ns slow, -0.095 ns fast, on scan inputs; flat -0.193 and -0.133 ns | tile-s4, top-s1 |
-| select loop, one cycle | slack >= 0 | +2.767 ns in each of the four tiles (flat, func, slow corner); +5.969 ns at the fast corner | `make flat-timing` on tile-s4 and top-s1 |
+| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns; top +0.003 ns (func and mbist); flat -0.131 ns on 2 endpoints (see Status) | tile-s4, top-s5, flat timing |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast), +0.192 ns (slow); top +0.046 ns (fast), +0.156 ns (slow); flat -0.040 ns at the fast corner on 10 endpoints | tile-s4, top-s5, flat timing |
+| select loop, one cycle | slack >= 0 | +2.767 ns in each of the four tiles (flat, func, slow corner); +5.969 ns at the fast corner | `make flat-timing` on tile-s4 and top-s5 |
 | chi-square at the select stage | <= 6 cycles after the hit register | 6 cycles (plan, Pipeline) | RTL |
-| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, tile-s4 |
-| directed duplicate test, bit-exact | passes | passes, RTL and tile netlist | bench `duplicate`, tile-s4 gatesim |
-| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s4, `signoff --early` on the top |
-| outline | 4.5:1 | 6700.32 x 1489.32 um (4.499:1), die_area_um2 9,978,878 | top-r7 |
+| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, top-s5 |
+| directed duplicate test, bit-exact | passes | passes, RTL, tile netlist and top netlist | bench `duplicate`, tile-s4 and top-s5 gatesim |
+| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s4, top-s5 |
+| outline | 4.5:1 | 6700.32 x 1489.32 um (4.499:1), die_area_um2 9,978,920 | top-s5 |
 | tile utilization at start | 58% | 62.2% at placement, 70.9% routed | tile-r5 |
-| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r7, floorplan check |
-| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | tile as specified (sign-off routing); top signals up to Metal5 (sign-off routing, floorplan check) | tile-s4, top-s1 |
-| static IR drop | 1% tile, 2% top | tile 0.226%; top 0.30% with the workload, 0.29% with the MBIST run (tile power estimated in that run) | tile-s4, top-s1 |
-| current density | technology LEF limits | tile: worst Metal1 rail at 25% of its limit; top: worst tile supply pin on Metal5 at 30% of its limit | `check-current-tile` on tile-s4 |
-| power | (figure) | tile 31.6 mW, workload run, typical corner; top about 184 mW with the workload (57.7 mW in the top's cells and macros, `power/instances.tsv`, and the tiles' 31.6 mW each), 100.9 mW with the MBIST run (71.1 mW in the macros) | tile-s4, top-s1 |
-| size | about 119,000 placed cells | about 185,000: four tiles of 38,163 and the top's 32,867, including buffers and clock tree | tile-s4, top-s1 |
-| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 28 of 30, 18 of 20 | tile-s4 |
-| DRC, LVS | clean | tile clean (0 violations, LVS match); top LVS match, with the tiles and SRAMs as checked black boxes; top DRC not finished when this was written | tile-s4, top-s1 |
+| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r12, `check-top-final` |
+| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified (sign-off routing, own layout check) | tile-s4, top-s5 |
+| clock slew, typical corner | 150 ps | top 139 ps | top-s5 |
+| static IR drop | 1% tile, 2% top | tile 0.226%; top 0.29% with the workload | tile-s4, top-s5 |
+| current density | technology LEF limits | tile: worst Metal1 rail at 25% of its limit; top: worst Metal1 pin at 33% | `check-current-tile` on tile-s4, `check-current-top` on top-s5 |
+| power | (figure) | tile 31.6 mW, workload run, typical corner; top 186.6 mW with the workload, the tiles' 31.6 mW each included | tile-s4, top-s5 |
+| size | about 119,000 placed cells | about 186,000: four tiles of 38,163 and the top's 33,908, including buffers and clock tree | tile-s4, top-s5 |
+| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 26 of 30, 19 of 20 | top-s5 |
+| DRC, LVS | clean | tile clean; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s4, top-s5 |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at `TILES` = 4,
-the bench with eleven runs that pass bit-exact on RTL and on the tile's
-netlist, constraints for every mode of both levels, scan chains stitched at
-both levels, and `tf_tile` signed off. The RTL is frozen at commit
-4f0873a (plan, RTL freeze).
+the bench with eleven runs that pass bit-exact on RTL and on both levels'
+netlists, constraints for every mode of both levels, scan chains stitched
+at both levels, and both levels signed off. The RTL is frozen at commit
+4f0873a (plan, RTL freeze). The project's own checks pass on the signed-off
+top (`runs/excerpts/tf_top_own_checks.txt`): scan shift through all eight
+chains, the four-state reset simulation, current density, the final layout
+check (22 of 22) and the `scan_in` false-path proof.
 
-Open, and listed in `signoff/pending`:
+Open, and listed in `signoff/pending` as a project row:
 
-- `tf_top` setup misses by 1.002 ns in func and mbist on the six links from
-  a chain's last lockup latch to its tail flop, and hold by 0.255 ns at the
-  slow corner on scan inputs of the track merge (run top-v2 on top-r10).
-  The scan links into the tiles now meet setup, since setup to the tiles'
-  `scan_in` pins is false in func and mbist, with `check-scan-in-false` as
-  the proof. Flat timing has not been run on top-r10.
-- `tf_top` electrical and clocks: one SRAM `A_DIN` pin at 0.712 ns of slew
-  (limit 0.595 ns), and ten register clock pins in the road input block at
-  328 ps of slew (top-v2).
-- The top's DRC: two decks of the kit's rules (wells, active and gate, and
-  latch-up) ran over five hours on the merged GDS of top-r9 without
-  finishing, in both top-s1 and top-s2. The other decks reported 0 errors.
-  top-r10 has not been through DRC, LVS, power or IR.
-- `make top-eco`, a scripted ECO on the routed top, repaired setup on
-  top-r9 (-0.395 to +0.052 ns) and inserted 102 hold buffers, but the
-  detailed router then refused to read back its own pin patches at macro
-  and port pins (DRT-1010) round after round, so the stage stops and
-  sign-off reads the flow's own database.
-- The size is about 185,000 placed cells, against the customer's estimate of
+- Flat timing across the hierarchy (`make flat-timing`, top-s5 and tile-s4)
+  misses setup by 0.131 ns on two top-only paths from the road buffer head
+  to an SRAM address register, which sign-off reads at +0.037 ns. Flat
+  timing reads every delay of that path about 1.3% longer than sign-off, for
+  a reason not yet found. It also misses hold by 0.040 ns at the fast
+  corner on ten context bus bits from the dispatch into a tile, where it
+  sees the tile's own clock tree, which the tile's timing view leaves out.
+
+Not checked or weak:
+
+- The top's DRC leaves out the kit's extra rules, as a release of a design
+  over 10,000 cells does (`signoff/tf_top.toml`), because two of their decks
+  ran over five hours on the top GDS. The tile ran them in full.
+- Density was not checked at either level, and the antenna check cannot
+  judge the tile inputs at the top, since the tile's LEF has no gate area.
+  The kit's stricter antenna deck was not run.
+- The size is about 186,000 placed cells, against the customer's estimate of
   119,000: four tiles is the fewest that the plan's size analysis allows
   (plan, Size).
 - The tile's current check sees no current on its Metal5 straps, since the
   `ir` check feeds the tile over their pin shapes, and the top's TopMetal2
   likewise, so those layers are not really judged.
+- The flow's wire values at the top are fitted to sign-off's extraction of
+  an earlier layout (top-r10). The capacitance fit is within -16% and +18%
+  on four nets in five, the resistance fit much looser (plan, Parasitics and
+  the ECO).
 
 ## Layout of the repository
 
@@ -124,7 +129,8 @@ writes the placed tile's views, takes `tf_top` through global placement and
 holds it to its floorplan targets, and runs `signoff run --early` on both
 levels. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`make signoff` rebuilds both levels from a clean checkout to GDS, repairs
+the routed top in its ECO stage (`make top-eco`), runs
 `signoff` on each with `--record`, and runs the project's own checks
 (`doc/verification.rst`). It takes hours and runs outside CI. Stages can
 also be run one at a time, from the stage that changed:
