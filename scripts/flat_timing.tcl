@@ -52,12 +52,16 @@ if {$corner ni {slow fast}} {
 
 # INPUTS
 # The SRAMs have no -40 C view, so their -55 C one stands in at the fast corner.
+# The Liberty files are the flow platform's, which the flow and sign-off read:
+# the kit's own copies are a later revision (0.1.4 against 0.1.3) whose slow
+# cells are about 1.3% slower, so a flat run on them does not compare with
+# sign-off. FLAT_LIB_DIR names another folder of the same file names.
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set lib_dir [setting FLAT_LIB_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib]
+set libraries [list $lib_dir/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  lappend libraries $lib_dir/${sram}_$sram_corner.lib
 }
 
 set signoff_dir $project/build/signoff
