@@ -133,8 +133,12 @@ puts "Lockup latches moved to a leaf net: $moved"
 # added 22 buffers and resized 21 drivers that, once routed, left slews of up
 # to 2.6 ns and setup at -0.028 ns, where the flow's own layout had met both
 # at sign-off. Only timing is repaired here.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# Hold is repaired to the flow's margin and may not take setup below the
+# flow's setup margin. With -allow_setup_violations and 0.05 ns on top-r12,
+# setup fell from +0.019 to +0.003 ns at sign-off, and flat timing, which
+# derates the tile's own clock tree, read the context bus at +0.008 ns.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.

@@ -199,5 +199,107 @@ estimate_parasitics -placement
 sta::worst_slack -max
 puts [format "After repair of the clock nets: ungated registers %.3f ns, gated ones %.3f ns" \
   [macro_clock_mean $ungated] [macro_clock_mean $gated]]
-macro_clock_report "Macro clock arrivals after the move (slow corner)" \
-  [concat $sram_pins $tile_pins] $register_mean
+macro_clock_report "Macro clock arrivals after the first move (slow corner)" \
+  [concat $sram_pins $tile_pins] [macro_clock_mean $ungated]
+
+# SECOND PASS
+# The repeaters that repair_clock_nets puts on the long wires of the first
+# move made the tiles 0.5 ns and some SRAMs 0.5 ns later than their targets
+# on top-r12, and left the registers of some clock gates 0.9 ns late. Each
+# pin is moved again from the head of its repeater chain, to the net whose
+# arrival is earlier than its target by the chain's delay, since the new
+# wire gets repeaters of about the same length. The old chain is taken out.
+proc macro_clock_chain_head {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^(wire|max_length)\d+$} [$buffer getName]]} break
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $net
+}
+
+proc macro_clock_net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  return [macro_clock_arrival [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]]
+}
+
+proc macro_clock_remove_dangling {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(wire|max_length)\d+$} [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [macro_clock_sinks $output] > 0} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc macro_clock_second_move {iterm pin target} {
+  set arrival [macro_clock_arrival $pin]
+  if {$arrival eq ""} { return 0 }
+  set head [macro_clock_chain_head $iterm]
+  set head_arrival [macro_clock_net_arrival $head]
+  set chain 0.0
+  if {$head ne [$iterm getNet] && $head_arrival ne ""} {
+    set chain [expr {$arrival - $head_arrival}]
+  }
+  if {abs($arrival - $target) < 0.08} { return 0 }
+  if {$head ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $head
+    sta::worst_slack -max
+  }
+  macro_clock_move $iterm $pin [expr {$target - $chain}]
+  return 1
+}
+
+set register_mean [macro_clock_mean $ungated]
+set moved 0
+foreach gate $gates {
+  set pins [macro_clock_gated_pins $gate]
+  set gate_pin [get_pins "[$gate getName]/CLK"]
+  set gate_arrival [macro_clock_arrival $gate_pin]
+  set mean [macro_clock_mean $pins]
+  if {$gate_arrival eq "" || $mean eq ""} continue
+  set target [expr {$register_mean - ($mean - $gate_arrival)}]
+  incr moved [macro_clock_second_move [$gate findITerm CLK] $gate_pin $target]
+}
+foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $::env(MACRO_CLOCK_LEAD_TILE)] {
+  set target [expr {$register_mean - $lead}]
+  foreach pin $pins {
+    incr moved [macro_clock_second_move [sta::sta_to_db_pin $pin] $pin $target]
+  }
+}
+puts "Second pass: pins moved $moved, repeaters taken out [macro_clock_remove_dangling]"
+
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE_UM)
+estimate_parasitics -placement
+sta::worst_slack -max
+puts [format "After the second pass: ungated registers %.3f ns, gated ones %.3f ns" \
+  [macro_clock_mean $ungated] [macro_clock_mean $gated]]
+foreach gate $gates {
+  set pins [macro_clock_gated_pins $gate]
+  set mean [macro_clock_mean $pins]
+  if {$mean eq ""} continue
+  puts [format "  gate %-44s %4d registers  %+7.3f ns" [$gate getName] [llength $pins] \
+    [expr {$mean - [macro_clock_mean $ungated]}]]
+}
+macro_clock_report "Macro clock arrivals after the second pass (slow corner)" \
+  [concat $sram_pins $tile_pins] [macro_clock_mean $ungated]
+
