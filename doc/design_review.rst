@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan added cases 26 to 29. Each row gives the failing
+second reading of the plan added cases 26 to 29, and a reading of the first
+signed-off layouts added 30 to 34. Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 flow run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -215,3 +216,52 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
        applied once a later road has produced output, and any other write
        must be sent again.
      - ``reset``: the model treats queued writes as lost
+   * - 30
+     - The README called both levels signed off while flat timing failed
+       in five of its six mode and corner runs, the tile layout predated
+       the RTL freeze and the scan stitch change, and the top's base and
+       ECO came from two commits.
+     - medium
+     - Both levels are built again from one commit. The README says which
+       run passed on which layout, and lists flat timing as open until it
+       meets.
+     - tile-r6 and top-r13 with their sign-off runs; ``make flat-timing``
+   * - 31
+     - The top leads each tile clock by the tile tree's slow-corner
+       latency, and nothing sets it for the fast corner. Flat hold on the
+       context bus was -0.040 ns at the fast corner, where sign-off read
+       +0.046 ns from the views.
+     - medium
+     - Flat timing reads the Liberty revision that sign-off reads, which
+       took 38 ps of the gap. The rest is the 5% derate that flat timing
+       applies to the tile's own tree and the view folds into its check
+       arcs. Tile and gate pins are moved again once the clock nets are
+       buffered, and the ECO repairs hold to the flow's 0.1 ns margin,
+       which covers the derate.
+     - ``make flat-timing`` and ``make view-compare`` on tile-r6 and
+       top-r13
+   * - 32
+     - The SRAM clock led by 0.7 ns against macro input hold of 0.74 to
+       1.02 ns at the slow corner, and hold repair at the tree added 2,042
+       to 2,268 buffers.
+     - medium
+     - SRAM lead of 1.2 ns, from the input hold at both corners with the
+       uncertainty and the margin. The address and data paths keep over
+       4 ns of setup slack.
+     - hold endpoints and buffers at the tree, top-r13
+   * - 33
+     - The ECO repaired hold with ``-allow_setup_violations``, and top
+       setup fell from +0.019 to +0.003 ns at sign-off.
+     - low
+     - Hold repair keeps setup at the flow's setup margin.
+     - ECO of top-r13 and its sign-off run
+   * - 34
+     - The own floorplan check held routed utilization to 0 to 100%, tile
+       utilization to 50 to 66% and the macro keep-out to 1.0 um, so it
+       could not catch the faults that were found.
+     - low
+     - The check holds the tile to 58% within a point at the start of
+       placement, the keep-outs to what the flow builds, and routed
+       utilization to the bound derived in the plan. Each changed check
+       has a case that fails it.
+     - ``check-floorplan`` and its self-tests

@@ -42,6 +42,12 @@ define flat_summary
   for run in $(FLAT_RUNS); do \
     awk '/^Select loop worst setup slack/ { table = 1; getline; next } /^$$/ { table = 0 } table { printf "%-18s %-6s %-6s %10s\n", $$1, $$2, $$3, $$5 }' $(1)/$$run.log; \
   done; \
+  echo; \
+  echo "Worst paths by group"; \
+  printf '%-24s %-6s %-6s %10s %10s\n' group corner mode "setup (ns)" "hold (ns)"; \
+  for run in $(FLAT_RUNS); do \
+    awk '/^Worst paths by group/ { table = 1; getline; next } /^$$/ { table = 0 } table { line = $$0; printf "%-24s %-6s %-6s %10s %10s\n", substr(line, 1, 24), $$(NF-4), $$(NF-3), $$(NF-2), $$(NF-1) }' $(1)/$$run.log; \
+  done; \
 } > $(1)/summary.txt
 endef
 

@@ -251,6 +251,45 @@ puts ""
 puts "Worst select loop path"
 report_checks -path_delay max -to [lindex $worst_loop 0] -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
+# PATH GROUPS
+# The worst setup and hold path of each kind of top path. A group that no
+# path reaches stops the run, since its pattern would then be stale.
+set tile_cells [get_cells -hierarchical -filter "ref_name == tf_tile"]
+proc tile_pins {cells pattern} {
+  get_pins -of_objects $cells -filter "name =~ $pattern"
+}
+set link_cells [get_cells -hierarchical -filter "ref_name == sg13g2_dllrq_1"]
+set groups [list \
+  "SRAM read" [list -from $srams] \
+  "SRAM address and data" [list -to [get_pins -of_objects $srams -filter "direction == input"]] \
+  "context bus" [list -through [tile_pins $tile_cells ctx_*]] \
+  "track merge" [list -through [concat [tile_pins $tile_cells trk_*]]] \
+  "input ports" [list -from [all_inputs -no_clocks]] \
+  "output ports" [list -to [all_outputs]] \
+  "scan links" [list -through [concat [tile_pins $tile_cells scan_*] [get_pins -of_objects $link_cells -filter "name == D"]]]]
+puts "\nWorst paths by group"
+puts [format "%-24s %-6s %-6s %10s %10s  %s" group corner mode "setup" "hold" "setup endpoint"]
+foreach {group selection} $groups {
+  set slacks {}
+  set endpoint -
+  foreach kind {max min} {
+    set ends [find_timing_paths {*}$selection -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      lappend slacks none
+      continue
+    }
+    lappend slacks [slack_text [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    if {$kind eq "max"} {
+      set endpoint [get_full_name [[[lindex $ends 0] path] pin]]
+    }
+  }
+  if {[lindex $slacks 0] eq "none" && [lindex $slacks 1] eq "none" && $mode ne "shift"} {
+    fail "no path in the group $group"
+  }
+  puts [format "%-24s %-6s %-6s %10s %10s  %s" $group $corner $mode {*}$slacks $endpoint]
+}
+puts ""
+
 # RESULT
 if {$no_spef} {
   puts "flat_timing $mode $corner: setup WNS [slack_text $setup_wns] hold WNS [slack_text $hold_wns] (no parasitics, ideal clocks: not a check)"
