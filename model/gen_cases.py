@@ -566,6 +566,14 @@ def reach_stretch(case, sectors):
                   tuple(tuple(rng.randrange(1024) for _ in range(3)) for _ in range(LAYERS)))
 
 
+# The residual of this row and point is 254 (sum 16287), and its final adder carries from bits 19 and 20 through
+# bits 21 and 22 with the prefix term of bit 22 at level 1 alone. Random and aimed roads almost never do this with
+# a residual that chi-square shows, so the point comes from a SAT search on tf_residual.
+CARRY_ROW = ((-254, -181, -880, -24, -128, 960), -262049)
+CARRY_POINT = (128, 0, 320, 232, 128, 640)
+ZERO_ROW = ((0,) * LAYERS, 0)
+
+
 def extremes_case():
     case = Case("extremes", 303)
     rng = case.random
@@ -644,6 +652,16 @@ def extremes_case():
         case.order(1)
         reach_stretch(case, reach)
         case.order(0)
+
+    # the final adder's carry from bits 19 and 20 through 21 and 22, on each residual row and each tile alone
+    carry = rng.sample([s for s in range(SECTORS) if s not in used | set(reach)], 2)
+    case.load(carry[0], [ZERO_ROW, CARRY_ROW] + random_rows(rng)[2:])
+    case.load(carry[1], [CARRY_ROW, ZERO_ROW] + random_rows(rng)[2:])
+    for tile in range(TILES):
+        case.enable(1 << tile)
+        for sector in carry:
+            coordinates = tuple((x, rng.randrange(1024), rng.randrange(1024)) for x in CARRY_POINT)
+            case.road(sector, (1,) * LAYERS, coordinates)
     case.enable(ALL_TILES)
     case.end()
     return case

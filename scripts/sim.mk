@@ -59,3 +59,28 @@ check-reset-x-selftest:
 	@grep -q '^reset_x: FAIL unknown after reset: bist_fail$$' $(RESET_X_DIR)_selftest/check.log || \
 	  { echo "check-reset-x-selftest: the check failed for another reason"; exit 1; }
 	@echo "check-reset-x-selftest: the missing reset was caught"
+
+# CHI-SQUARE LATENCY
+CHI2_LATENCY_DIR ?= $(BUILD_DIR)/checks/chi2_latency
+CHI2_LATENCY_PATCH = $(PROJECT_DIR)/tests/cases/chi2_extra_stage.patch
+
+.PHONY: check-chi2-latency check-chi2-latency-selftest
+
+check-chi2-latency:
+	bash $(PROJECT_DIR)/scripts/chi2_latency.sh $(CHI2_LATENCY_DIR)
+
+# A copy with one more register between the residuals and the select loop
+# must fail on the latency assertion alone, and the real RTL must pass.
+check-chi2-latency-selftest: check-chi2-latency
+	@mkdir -p $(CHI2_LATENCY_DIR)_selftest
+	@if bash $(PROJECT_DIR)/scripts/chi2_latency.sh $(CHI2_LATENCY_DIR)_selftest/run $(CHI2_LATENCY_PATCH) \
+	    > $(CHI2_LATENCY_DIR)_selftest/check.log 2>&1; then \
+	  cat $(CHI2_LATENCY_DIR)_selftest/check.log; \
+	  echo "check-chi2-latency-selftest: the check passed a pipeline with a stage added"; exit 1; \
+	fi
+	@cat $(CHI2_LATENCY_DIR)_selftest/check.log
+	@grep -m1 -hE '^(\[[0-9]+\] )?%Error|^FAIL |^BENCH FAIL' $(CHI2_LATENCY_DIR)_selftest/run/run1.log | \
+	  grep -q 'a_chi2_latency: chi2_latency: chi-square of hits [0-9a-f]* not at the select stage 7 edges after the hit register, limit 6$$' || \
+	  { echo "check-chi2-latency-selftest: the check failed for another reason"; exit 1; }
+	@grep -m1 'a_chi2_latency' $(CHI2_LATENCY_DIR)_selftest/run/run1.log
+	@echo "check-chi2-latency-selftest: the added stage was caught"
