@@ -81,25 +81,29 @@ clean-tile:
 
 # FLOORPLAN CHECK
 FLOORPLAN_STAGE ?= 3_3_place_gp
+FLOORPLAN_LOGS ?= $(TILE_WORK)/logs/$(PLATFORM)/tf_tile/base
+FLOORPLAN_SELFTEST_LOG = $(FLOORPLAN_LOGS)/check_floorplan_selftest.log
 
 .PHONY: check-floorplan check-floorplan-selftest
 
+# The verdict is read from the log too, so a run that stops before it fails.
 check-floorplan:
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  CHECK_STAGE=$(FLOORPLAN_STAGE) RUN_LOG_NAME_STEM=check_floorplan
+	  CHECK_STAGE=$(FLOORPLAN_STAGE) LOG_DIR=$(FLOORPLAN_LOGS) RUN_LOG_NAME_STEM=check_floorplan
+	grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(FLOORPLAN_LOGS)/check_floorplan.log
 
 # The case moves the tile's signals onto Metal5, so the check must fail.
 check-floorplan-selftest:
 	@if $(call orfs,tests/cases/floorplan_metal5.mk,$(TILE_WORK)) run \
 	    RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-	    CHECK_STAGE=$(FLOORPLAN_STAGE) RUN_LOG_NAME_STEM=check_floorplan_selftest \
-	    > $(TILE_WORK)/check_floorplan_selftest.log 2>&1; then \
+	    CHECK_STAGE=$(FLOORPLAN_STAGE) LOG_DIR=$(FLOORPLAN_LOGS) RUN_LOG_NAME_STEM=check_floorplan_selftest \
+	    > /dev/null 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a bad configuration"; exit 1; \
 	fi
-	@grep -q '^FAIL max_routing_layer' $(TILE_WORK)/check_floorplan_selftest.log || \
+	@grep -q '^FAIL max_routing_layer' $(FLOORPLAN_SELFTEST_LOG) || \
 	  { echo "check-floorplan-selftest: the check failed for another reason"; \
-	    cat $(TILE_WORK)/check_floorplan_selftest.log; exit 1; }
-	@grep '^FAIL' $(TILE_WORK)/check_floorplan_selftest.log
+	    cat $(FLOORPLAN_SELFTEST_LOG); exit 1; }
+	@grep '^FAIL' $(FLOORPLAN_SELFTEST_LOG)
 	@echo "check-floorplan-selftest: the bad configuration was refused"
 
 -include $(PROJECT_DIR)/flow/tf_top/top.mk
@@ -107,6 +111,10 @@ check-floorplan-selftest:
 -include $(PROJECT_DIR)/scripts/layout.mk
 -include $(PROJECT_DIR)/scripts/flat_timing.mk
 -include $(PROJECT_DIR)/scripts/proof.mk
+-include $(PROJECT_DIR)/scripts/handoff.mk
+-include $(PROJECT_DIR)/scripts/reports.mk
+-include $(PROJECT_DIR)/scripts/integration.mk
+-include $(PROJECT_DIR)/scripts/view_compare.mk
 
 # CASES
 .PHONY: cases check-cases

@@ -392,11 +392,40 @@ late on average. ``flow/tf_top/macro_clocks.tcl`` moves each of these pins
 up its branch to the net whose arrival is nearest its target:
 
 - a clock gate, so that its registers meet the mean of the ungated ones;
-- an SRAM clock, 0.7 ns ahead of that mean, which covers most of the
-  macros' input hold (0.74 to 1.02 ns at the slow corner) and gives the
-  time to the read paths;
+- an SRAM clock, 1.2 ns ahead of that mean, which covers the macros' input
+  hold and gives the time to the read paths;
 - a tile clock, 1.9 ns ahead, the latency of the tile's own tree at the slow
   corner, so that the tile's registers line up with the top's.
+
+The SRAM lead is set from the input hold at both corners. The hold of the
+address, data and enable pins is up to 1.02 ns at the slow corner for the
+slews seen here, and 0.48 ns at the fast one. With the 0.05 ns of hold
+uncertainty and the flow's 0.1 ns margin, a register next to the macro
+needs a lead of about 1.2 ns less its own clock-to-output at the slow
+corner, and the lead shrinks with the tree at the fast corner, about as the
+hold does. The address and data paths lose what the read paths gain. On
+top-r12 they had 5.0 ns of setup slack and the read paths 1.4 ns, so the
+lead costs them nothing that matters. On top-r12's placement the lead of
+0.7 ns left 2,198 hold endpoints for the tree's repair, which added 2,045
+buffers; 1.2 ns left 1,327 endpoints and 544 buffers.
+
+The tile's lead is a slow-corner figure, and the tile's tree and the top's
+scale alike with the corner, since both are chains of the same buffer.
+Flat timing adds what the tile's view cannot show. It derates the tile's
+own tree by the SDC's 5%, while the view folds that tree into its check
+arcs, where the top's cell derate does not reach. The context bus into a
+tile therefore reads about 40 ps less hold in flat timing than in the
+top's sign-off at the fast corner, and the top's flow keeps 0.1 ns of hold
+margin on every path, which covers it.
+
+The first move is made before the long clock wires are buffered. On
+top-r12 the repeaters then left the tiles 0.5 ns short of their lead, some
+SRAMs 0.5 ns late and the registers of the road buffer's head gate 0.9 ns
+late, which made the head-to-address path the top's worst. Each pin is
+therefore moved a second time once the wires are buffered, from the head
+of its repeater chain to the net whose arrival is earlier than its target
+by the chain's delay, because its new wire gets repeaters of about the
+same length. The old chain is removed and the wires are buffered again.
 
 A pin is never moved onto a net that already drives eight, because the
 fanout limit holds on clock nets too. A lockup latch that the builder hangs
@@ -418,6 +447,37 @@ layer adjustments of 0.35, 0.1, 0.1 and 0.05, and the tile on Metal2 to
 Metal4 with 0.65, 0.15 and 0.15. Both flows hold every net to 0.75 ns of
 slew, well under the kit's 2.5 ns, and fill with ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, because the decap cells break rule M1.b.
+
+Placement starts from the floorplan's netlist, at 58.5% of the tile core in
+run tile-r5. Timing-driven global placement adds port and repair buffers
+(62.2%), the clock tree and hold repair 8.6 points, and routing 0.2, so
+the routed tile stands at 70.9%, with 21% more cell area than at the start.
+A tile that starts at the specification's 58% plus the point allowed and
+grows as much routes at 59 x 1.21 = 71.5%. The floorplan check therefore
+holds the start to 57 to 59% and the routed tile to 57 to 72%. A routed
+tile above 72% has a tree or repair larger than the one that routed clean
+on Metal2 to Metal4, and it is looked at before the top takes it. The top
+has no utilization target, and its cells are held below the placement
+density of 60% of the core less the macros at every stage (16.8% after
+global placement and 20.8% routed in top-r12).
+
+Rows are cut 2.4 um from a macro's sides and 2.5 um from its top and
+bottom edges. With 1.0 um the row under each road buffer macro kept its
+n-well 1.79 um from the macro's, against the 1.8 um of rule NW.b1, which
+gave 1,040 markers in run top-s3. The check holds the rows to the same
+keep-outs.
+
+Antennas at the tile edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's abstract carries no gate or diffusion areas, so neither the
+top's repair nor sign-off's antenna check can see the tile's gates on a net
+that enters it, or its driver on a net that leaves it. Before the first
+global route the top places an ``sg13g2_antennanp`` diode just outside each
+tile input pin and beside each top gate that a tile output drives
+(``flow/tf_top/tile_antennas.tcl``), 2,150 diodes on top-r12's tree. The
+kit's stricter antenna deck, which counts no driver that only a higher metal
+joins, is run on the final GDS of both levels (``make antenna-strict``).
 
 Parasitics and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -482,8 +542,10 @@ top-r10.
 variant of its own, and sign-off and the project's checks read that
 variant. It extracts the routed wires with the platform's OpenRCX rules,
 scaled per corner as above, splits any clock net with more than eight
-sinks, moves stray lockup clocks to a leaf net, repairs setup and hold with
-50 ps of margin, legalizes only the new and resized cells, routes their nets
+sinks, moves stray lockup clocks to a leaf net, repairs setup and then hold
+to the flow's margins (0.1 ns each), with no hold buffer allowed to take a
+path's setup below its margin, legalizes only the new and resized cells,
+routes their nets
 again and runs up to five rounds of antenna repair. It runs no
 ``repair_design``, because the resizer has no parasitics for the nets that
 the edits create and takes wire load models for them: on top-r12 that

@@ -5,7 +5,7 @@ set targets [dict create]
 dict set targets tf_tile {
   die_area {0 0 1637.76 725.76}
   core_area {4.80 3.78 1632.96 721.98}
-  utilization_pct {50 66}
+  start_utilization_pct {57 59}
   pin_edges {north}
   pin_layers {Metal2 Metal4}
   supply_pin_layers {Metal5}
@@ -62,8 +62,8 @@ proc check_core_area {block target} {
 }
 
 # CELLS
-proc check_utilization_pct {block target} {
-  lassign $target low high
+# Cell area over the core less the macros, without fill, taps and diodes.
+proc utilization {block} {
   lassign [rect_um [$block getCoreArea]] core_left core_bottom core_right core_top
   set area 0.0
   set macro_area 0.0
@@ -82,9 +82,24 @@ proc check_utilization_pct {block target} {
   set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
   set free_area [expr {$core_area - $macro_area}]
   set percent [expr {$free_area > 0 ? 100.0 * $area / $free_area : 1e9}]
-  verdict utilization_pct [expr {$percent >= $low && $percent <= $high}] \
-    [format "cells %.0f um2 over a core of %.0f um2 less %.0f um2 of macros is %.1f%%, the target is %s to %s%%" \
-      $area $core_area $macro_area $percent $low $high]
+  return [list $percent [format "cells %.0f um2 over a core of %.0f um2 less %.0f um2 of macros is %.2f%%" \
+    $area $core_area $macro_area $percent]]
+}
+
+proc check_utilization_pct {block target} {
+  lassign $target low high
+  lassign [utilization $block] percent text
+  verdict utilization_pct [expr {$percent >= $low && $percent <= $high}] "$text, the target is $low to $high%"
+}
+
+# The specification sets the tile's utilization at the start of placement,
+# so it is read from the database that placement starts from, whatever
+# stage is checked.
+proc check_start_utilization_pct {block target} {
+  lassign $target low high
+  lassign [utilization $::start_block] percent text
+  verdict start_utilization_pct [expr {$percent >= $low && $percent <= $high}] \
+    "$::start_stage: $text, the target is $low to $high%"
 }
 
 proc check_macros {block target} {
@@ -431,7 +446,7 @@ dict set targets tf_top {
     tf_tile {R0 4}
   }
   sram_pin_edges {140 160}
-  macro_keepouts {2.4 1.0}
+  macro_keepouts {2.4 2.5}
   tile_channels {60 60}
   channel_blockages soft
   pin_sides {
@@ -457,10 +472,11 @@ dict set targets tf_top {
   scan_chains 8
 }
 
-# Checks of routed wires join at the routing and final stages.
+# Checks of routed wires and the routed utilization bounds (plan,
+# Floorplan and routing) join at the routing and final stages.
 set routed_targets [dict create \
-  tf_tile {signal_layers Metal4} \
-  tf_top {signal_layers Metal5}]
+  tf_tile {signal_layers Metal4 utilization_pct {57 72}} \
+  tf_top {signal_layers Metal5 utilization_pct {0 60}}]
 
 proc placed_macros {block} {
   set found {}
@@ -803,10 +819,41 @@ proc plant_fault {block fault} {
       }
       error "no connected scan flop to break"
     }
+    cells_added {
+      add_cells $block 3.0
+    }
+    cells_added_at_start {
+      add_cells $::start_block 2.0
+    }
+    row_near_macro {
+      foreach inst [placed_macros $block] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set row [lindex [$block getRows] 0]
+        set box [$inst getBBox]
+        set y [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+        odb::dbRow_create $block check_fault [$row getSite] [$box xMin] $y R0 HORIZONTAL 10 [[$row getSite] getWidth]
+        puts [format "Fault planted: row check_fault 2.0 um above %s" [$inst getName]]
+        return
+      }
+      error "no SRAM to plant a row beside"
+    }
     default {
       error "unknown fault $fault"
     }
   }
+}
+
+# Unplaced buffers of the given share of the core, which the utilization
+# counts wherever they stand.
+proc add_cells {block percent} {
+  set master [[$block getDataBase] findMaster sg13g2_buf_16]
+  lassign [rect_um [$block getCoreArea]] left bottom right top
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set count [expr {int(ceil($percent / 100.0 * ($right - $left) * ($top - $bottom) / $area))}]
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_create $block $master check_fault_$index
+  }
+  puts "Fault planted: $count cells of [$master getName] added to [$block getName]"
 }
 
 # RUN
@@ -827,12 +874,22 @@ set block [ord::get_db_block]
 puts "Floorplan check of $design on $database"
 
 set checks [dict get $targets $design]
-# The specification sets utilization at the start of placement only, so the
-# routed stages report it without a window.
 if {[string match {[56]_*} $stage]} {
   set checks [dict merge $checks [dict get $routed_targets $design]]
-  dict set checks utilization_pct {0 100}
 }
+
+set start_stage 2_floorplan
+if {[dict exists $checks start_utilization_pct]} {
+  set start_database $::env(RESULTS_DIR)/$start_stage.odb
+  if {![file exists $start_database]} {
+    puts "FAIL database: $start_database does not exist"
+    exit 1
+  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_database
+  set start_block [[$start_db getChip] getBlock]
+}
+
 if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
   plant_fault $block $::env(CHECK_FAULT)
 }

@@ -27,6 +27,7 @@ step() {
 
 step model python3 model/test_model.py
 step cases make -s check-cases
+step chi2_latency make -s check-chi2-latency-selftest
 step function signoff run signoff/tf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_function
 step tile_gpl make -s tile-gpl
 step tile_floorplan make -s check-floorplan
@@ -35,6 +36,8 @@ step tile_abstract make -s tile-place tile-abstract TILE_ABSTRACT_STAGE=3_place
 step tile_early signoff run signoff/tf_tile.toml --early "$(make -s -f Makefile print-tile-gpl-odb)" -j 8 --out build/ci/signoff_tile_early
 step top_gpl make -s top-synth top-gpl
 step top_floorplan make -s check-top-floorplan
+step top_floorplan_selftest make -s check-top-floorplan-selftest
+step antenna_selftest make -s antenna-strict-selftest
 step top_early signoff run signoff/tf_top.toml --early "$(make -s -f Makefile print-top-gpl-odb)" -j 8 --out build/ci/signoff_top_early
 
 if [ ${#failures[@]} -gt 0 ]; then

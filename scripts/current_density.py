@@ -22,6 +22,13 @@ set block [ord::get_db_block]
 set out [open $::env(DENSITY_SHAPES) w]
 puts $out "dbu [$block getDbUnitsPerMicron]"
 proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+puts $out "block [$block getName] [corners [$block getDieArea]]"
+if {$::env(DENSITY_INSTANCES)} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    puts $out "inst [string map {\\ {}} [$inst getName]] [$master getName] [$master isBlock] [corners [$inst getBBox]]"
+  }
+}
 foreach name $::env(DENSITY_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -162,7 +169,7 @@ def inside(point, box, slack=1):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
 
 
-def read_geometry(odb, nets, openroad):
+def read_geometry(odb, nets, openroad, instances=False):
     if not odb.is_file():
         raise Failure(f"database {odb} does not exist")
     with tempfile.TemporaryDirectory() as folder:
@@ -170,7 +177,7 @@ def read_geometry(odb, nets, openroad):
         shapes_file = Path(folder) / "shapes.txt"
         script.write_text(GEOMETRY)
         environment = os.environ | {"DENSITY_ODB": str(odb), "DENSITY_SHAPES": str(shapes_file),
-                                    "DENSITY_NETS": " ".join(nets)}
+                                    "DENSITY_NETS": " ".join(nets), "DENSITY_INSTANCES": str(int(instances))}
         command = [openroad, "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)]
         try:
             run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800)
@@ -180,11 +187,18 @@ def read_geometry(odb, nets, openroad):
             raise Failure(f"OpenROAD could not read the supply shapes:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
         lines = shapes_file.read_text().splitlines()
     dbu = None
+    design = {"instances": {}}
     shapes = {net: Shapes() for net in nets}
     for line in lines:
         words = line.split()
         if words[0] == "dbu":
             dbu = int(words[1])
+        elif words[0] == "block":
+            design["name"] = words[1]
+            design["die"] = tuple(map(int, words[2:6]))
+        elif words[0] == "inst":
+            design["instances"][words[1]] = {"master": words[2], "block": words[3] == "1",
+                                             "box": tuple(map(int, words[4:8]))}
         elif words[0] == "missing":
             raise Failure(f"net {words[1]} is not in {odb}")
         elif words[0] == "routed":
@@ -197,11 +211,11 @@ def read_geometry(odb, nets, openroad):
             cuts = [tuple(numbers[index:index + 4]) for index in range(4, len(numbers), 4)]
             shapes[net].add_via((bottom, top), {"box": tuple(numbers[:4]), "cut_layer": cut_layer,
                                                 "cuts": cuts, "rows": []})
-    if dbu is None:
-        raise Failure("OpenROAD wrote no database units")
+    if dbu is None or "name" not in design:
+        raise Failure("OpenROAD wrote no database units or block")
     for net_shapes in shapes.values():
         net_shapes.build()
-    return dbu, shapes
+    return dbu, shapes, design
 
 
 # CURRENTS
@@ -386,6 +400,207 @@ def report(results, worst):
     return not over
 
 
+# STRAP BOUND
+# The ir check feeds a level at its supply pins, the straps of one layer,
+# so those straps carry no current in its files. Each strap is bounded as
+# if it carried the whole current of its band from one end. The band runs
+# halfway to the neighbouring straps of its net, the outer ones to the die
+# edge, and each instance's power is shared among the bands by the area of
+# its box.
+def read_power(path, column="total_w"):
+    if not path.is_file():
+        raise Failure(f"{path} does not exist")
+    watts = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "instance" not in header or column not in header:
+            raise Failure(f"{path}: no instance and {column} columns")
+        name, value = header.index("instance"), header.index(column)
+        for number, fields in enumerate(reader, start=2):
+            try:
+                watts[fields[name]] = float(fields[value])
+            except (IndexError, ValueError):
+                raise Failure(f"{path}:{number}: line not understood: {chr(9).join(fields)}")
+    if not watts:
+        raise Failure(f"{path} holds no instance")
+    return watts
+
+
+def supply_volts(folder, nets):
+    volts = {}
+    for net in nets:
+        path = folder / f"{net}.log"
+        if not path.is_file():
+            raise Failure(f"{path} does not exist")
+        found = [line.split(":")[1].split()[0] for line in path.read_text().splitlines()
+                 if line.startswith("Supply voltage")]
+        if len(found) != 1:
+            raise Failure(f"{path}: no single supply voltage")
+        volts[net] = float(found[0])
+    if max(volts.values()) <= 0:
+        raise Failure(f"no net of {', '.join(nets)} has a supply voltage")
+    return volts
+
+
+def instance_watts(design, power, blocks):
+    watts = {}
+    for name, instance in design["instances"].items():
+        value = power.get(name, 0.0)
+        if instance["master"] in blocks:
+            value = blocks[instance["master"]]
+        elif instance["block"] and value <= 0:
+            raise Failure(f"block {name} ({instance['master']}) has no power: give it with --block-power")
+        watts[name] = value
+    missing = [name for name in power if name not in design["instances"]]
+    if missing:
+        raise Failure(f"{len(missing)} instances of the power report are not in the database, {', '.join(missing[:5])}")
+    return watts
+
+
+def strap_bound(net, shapes, layer, design, watts, volts, limits, dbu):
+    die = design["die"]
+    boxes = {box[:4] for box in shapes.wires.get(layer, []) if box[4] == "grid"}
+    if not boxes:
+        raise Failure(f"{net} has no {layer} shapes")
+    horizontal = [box for box in boxes if box[2] - box[0] > box[3] - box[1]]
+    if len(horizontal) not in (0, len(boxes)):
+        raise Failure(f"{net}: {layer} has straps in both directions, which this bound does not handle")
+    axis = 1 if horizontal else 0
+    span = die[2] - die[0] if axis else die[3] - die[1]
+
+    # A pin and its wire overlap, so overlapping shapes are one strap.
+    straps = []
+    for box in sorted(boxes, key=lambda box: box[axis]):
+        if straps and box[axis] < straps[-1][axis + 2]:
+            last = straps.pop()
+            box = (min(box[0], last[0]), min(box[1], last[1]), max(box[2], last[2]), max(box[3], last[3]))
+        straps.append(box)
+    for box in straps:
+        if box[2 + (1 - axis)] - box[1 - axis] < 0.9 * span:
+            raise Failure(f"{net}: the {layer} shape {[value / dbu for value in box]} is no strap across the die")
+    centres = [(box[axis] + box[axis + 2]) / 2 for box in straps]
+    edges = [die[axis]] + [(low + high) / 2 for low, high in zip(centres, centres[1:])] + [die[axis + 2]]
+    share = [0.0] * len(straps)
+    for name, value in watts.items():
+        if value <= 0:
+            continue
+        box = design["instances"][name]["box"]
+        low, high = box[axis], box[axis + 2]
+        if high <= low:
+            share[min(range(len(straps)), key=lambda index: abs(centres[index] - low))] += value
+            continue
+        for index in range(len(straps)):
+            overlap = min(high, edges[index + 1]) - max(low, edges[index])
+            if overlap > 0:
+                share[index] += value * overlap / (high - low)
+    total = sum(watts.values())
+    if abs(sum(share) - total) > 1e-6 * total + 1e-12:
+        raise Failure(f"{net}: {sum(share):.6g} W of {total:.6g} W fell on the {layer} bands")
+    supply = max(volts.values())
+    limit = limits[layer]["limit"]
+    if limit is None:
+        raise Failure(f"{layer} has no DCCURRENTDENSITY in the LEF")
+    results = []
+    for box, low, high, watt in zip(straps, edges, edges[1:], share):
+        width = (box[axis + 2] - box[axis]) / dbu
+        milliamps = 1e3 * watt / supply
+        results.append({"net": net, "layer": layer, "band": (low / dbu, high / dbu), "width": width,
+                        "milliamps": milliamps, "density": milliamps / width, "limit": limit,
+                        "ratio": milliamps / width / limit})
+    return results, total, supply, "y" if axis else "x"
+
+
+def report_straps(results, total, supply, coordinate):
+    layer = results[0]["layer"]
+    print(f"Strap bound: every {layer} strap carries its band's whole current from one end, "
+          f"{1e3 * total:.2f} mW at {supply:g} V ({1e3 * total / supply:.2f} mA)")
+    print(f"{'net':5} {'layer':16} {'straps':>6} {'worst mA':>10} {'width':>9} {'density':>10} {'limit':>6} {'use':>7}  band")
+    passed = True
+    for net in sorted({result["net"] for result in results}):
+        group = sorted((result for result in results if result["net"] == net), key=lambda result: -result["ratio"])
+        worst = group[0]
+        print(f"{net:5} {layer + ' straps':16} {len(group):6d} {worst['milliamps']:10.4f} {worst['width']:6.3f} um"
+              f" {worst['density']:10.4f} {worst['limit']:6.2f} {100 * worst['ratio']:6.1f}%"
+              f"  {coordinate} {worst['band'][0]:.3f} to {worst['band'][1]:.3f}")
+        failing = [result for result in group if result["ratio"] > 1.0]
+        if failing:
+            passed = False
+            print(f"FAIL {net} {layer} straps: {len(failing)} of {len(group)} over the limit of {worst['limit']:g}, "
+                  f"the worst {worst['density']:.4f} mA per um in the band {coordinate} {worst['band'][0]:.3f} to "
+                  f"{worst['band'][1]:.3f}")
+    return passed
+
+
+# COMBINED DROP
+# The parent level's drop at the block's supply pins and the block's own
+# worst drop add. The parent's ir files give one voltage for each instance
+# and supply pin.
+LIMIT_PERCENT = 3.0
+
+
+def worst_drop(path, nominal, instances=None):
+    if not path.is_file():
+        raise Failure(f"{path} does not exist")
+    worst, where = None, None
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header is None or [field.strip() for field in header][:2] != ["Instance", "Terminal"] or \
+                header[-1].strip() != "Voltage":
+            raise Failure(f"{path}: the header is not Instance,Terminal,...,Voltage")
+        for number, fields in enumerate(reader, start=2):
+            name = fields[0].replace("\\", "")
+            if instances is not None and name not in instances:
+                continue
+            try:
+                drop = abs(float(fields[-1]) - nominal)
+            except (IndexError, ValueError):
+                raise Failure(f"{path}:{number}: line not understood: {','.join(fields)}")
+            if worst is None or drop > worst:
+                worst, where = drop, name
+    if worst is None:
+        raise Failure(f"{path} holds no voltage{' of ' + ', '.join(sorted(instances)[:3]) if instances else ''}")
+    return worst, where
+
+
+def combined_drop(folder, parent, parent_power, cell, nets, volts):
+    parent_volts = supply_volts(parent, nets)
+    supply = max(volts.values())
+    if abs(max(parent_volts.values()) - supply) > 1e-6:
+        raise Failure(f"the levels were analysed at {max(parent_volts.values())} V and {supply} V")
+    instances = {name for name, master in read_cells(parent_power).items() if master == cell}
+    if not instances:
+        raise Failure(f"{parent_power} has no instance of {cell}")
+    limit = LIMIT_PERCENT / 100 * supply
+    print(f"Static drop from the parent's supply pins to the {cell} rails, "
+          f"against {LIMIT_PERCENT:g}% of {supply:g} V ({1e3 * limit:.1f} mV)")
+    print(f"{'net':5} {'parent at pins':>14} {'own':>9} {'sum':>9} {'share':>7}  worst instance")
+    passed = True
+    for net in nets:
+        outer, where = worst_drop(parent / f"{net}.voltage.csv", parent_volts[net], instances)
+        inner, _ = worst_drop(folder / f"{net}.voltage.csv", volts[net])
+        total = outer + inner
+        print(f"{net:5} {1e3 * outer:11.3f} mV {1e3 * inner:6.3f} mV {1e3 * total:6.3f} mV {100 * total / supply:6.3f}%  {where}")
+        if total > limit:
+            passed = False
+            print(f"FAIL {net} drop: {1e3 * total:.3f} mV from the parent's pins to the {cell} rails, "
+                  f"over {LIMIT_PERCENT:g}% ({1e3 * limit:.1f} mV)")
+    return passed
+
+
+def read_cells(path):
+    if not path.is_file():
+        raise Failure(f"{path} does not exist")
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "instance" not in header or "cell" not in header:
+            raise Failure(f"{path}: no instance and cell columns")
+        name, cell = header.index("instance"), header.index("cell")
+        return {fields[name]: fields[cell] for fields in reader if len(fields) > max(name, cell)}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply nets against the technology LEF.")
     parser.add_argument("folder", type=Path, help="ir folder of a sign-off run, with NET.current.csv")
@@ -395,7 +610,17 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--worst", type=int, default=3, help="segments shown for each net and layer")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD_EXE", "openroad"))
+    parser.add_argument("--straps", help="layer of the supply pins, whose straps are bounded from the power")
+    parser.add_argument("--power", type=Path, help="instances.tsv of the sign-off power check")
+    parser.add_argument("--block-power", action="append", default=[], metavar="CELL=TSV",
+                        help="power report of a block, whose total each instance of CELL takes")
+    parser.add_argument("--parent-ir", type=Path, help="ir folder of the level that holds this block")
+    parser.add_argument("--parent-power", type=Path, help="instances.tsv of that level, which names the instances")
     arguments = parser.parse_args()
+    if arguments.straps and not arguments.power:
+        parser.error("--straps needs --power")
+    if bool(arguments.parent_ir) != bool(arguments.parent_power):
+        parser.error("--parent-ir and --parent-power go together")
 
     try:
         limits = read_limits(arguments.lef)
@@ -404,17 +629,39 @@ def main():
         for net in arguments.nets:
             if not (arguments.folder / f"{net}.current.csv").is_file():
                 raise Failure(f"{arguments.folder / f'{net}.current.csv'} does not exist")
-        dbu, shapes = read_geometry(arguments.odb, arguments.nets, arguments.openroad)
+        dbu, shapes, design = read_geometry(arguments.odb, arguments.nets, arguments.openroad,
+                                            instances=bool(arguments.straps))
         results = []
         for net in arguments.nets:
             rows = read_currents(arguments.folder / f"{net}.current.csv", dbu)
             results += judge(net, rows, shapes[net], limits, dbu)
+        passed = report(results, arguments.worst)
+
+        if arguments.straps:
+            if arguments.straps not in limits or limits[arguments.straps]["type"] != "ROUTING":
+                raise Failure(f"{arguments.straps} is no routing layer of the LEF")
+            volts = supply_volts(arguments.folder, arguments.nets)
+            blocks = {}
+            for item in arguments.block_power:
+                cell, _, path = item.partition("=")
+                blocks[cell] = sum(read_power(Path(path)).values())
+            watts = instance_watts(design, read_power(arguments.power), blocks)
+            bounds = []
+            for net in arguments.nets:
+                found, total, supply, coordinate = strap_bound(net, shapes[net], arguments.straps, design,
+                                                               watts, volts, limits, dbu)
+                bounds += found
+            passed = report_straps(bounds, total, supply, coordinate) and passed
+
+        if arguments.parent_ir:
+            volts = supply_volts(arguments.folder, arguments.nets)
+            passed = combined_drop(arguments.folder, arguments.parent_ir, arguments.parent_power,
+                                   design["name"], arguments.nets, volts) and passed
     except Failure as error:
         print(f"ERROR {error}")
         print("current_density: FAIL")
         return 1
 
-    passed = report(results, arguments.worst)
     print(f"current_density: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

@@ -59,10 +59,26 @@ TOP_IMAGE_STAGE ?= 3_place
 # The run target pipes the tool through tee, so the verdict is read from the log.
 check-top-floorplan:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  CHECK_STAGE=$(TOP_FLOORPLAN_STAGE) RUN_LOG_NAME_STEM=check_floorplan
-	grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(TOP_LOGS)/check_floorplan.log
+	  CHECK_STAGE=$(TOP_FLOORPLAN_STAGE) LOG_DIR=$(TOP_FLOORPLAN_LOGS) RUN_LOG_NAME_STEM=check_floorplan
+	grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(TOP_FLOORPLAN_LOGS)/check_floorplan.log
 
 TOP_FLOORPLAN_STAGE ?= 3_3_place_gp
+TOP_FLOORPLAN_LOGS ?= $(TOP_LOGS)
+
+# A row 2.0 um from an SRAM, inside the flow's 2.5 um cut but outside the
+# 1.0 um that gave the NW.b1 markers, is planted in the loaded database.
+.PHONY: check-top-floorplan-selftest
+check-top-floorplan-selftest:
+	@$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  CHECK_STAGE=$(TOP_FLOORPLAN_STAGE) CHECK_FAULT=row_near_macro LOG_DIR=$(TOP_FLOORPLAN_LOGS) \
+	  RUN_LOG_NAME_STEM=check_floorplan_selftest > /dev/null 2>&1 || true
+	@grep -q '^Fault planted' $(TOP_FLOORPLAN_LOGS)/check_floorplan_selftest.log && \
+	  grep -q '^FAIL macro_keepouts: .*check_fault' $(TOP_FLOORPLAN_LOGS)/check_floorplan_selftest.log && \
+	  grep -q '^check_floorplan: ' $(TOP_FLOORPLAN_LOGS)/check_floorplan_selftest.log || \
+	  { echo "check-top-floorplan-selftest: the row near a macro was not refused by macro_keepouts"; \
+	    cat $(TOP_FLOORPLAN_LOGS)/check_floorplan_selftest.log; exit 1; }
+	@grep -e '^Fault planted' -e '^FAIL' $(TOP_FLOORPLAN_LOGS)/check_floorplan_selftest.log
+	@echo "check-top-floorplan-selftest: the planted row was refused"
 
 print-top-synth-netlist:
 	@echo $(TOP_RESULTS)/1_2_yosys.v
