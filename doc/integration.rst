@@ -1,67 +1,369 @@
 Integration notes
 =================
 
-These notes are for the chip integrator who places ``tf_top`` between the
-road finder and the link formatter. The ports and their behaviour are in the
-interface document. The figures here name the run that produced them.
+``tf_top`` is a hard block of 6700.32 x 1489.32 um (4.5:1) that sits between
+the road finder on its north edge and the link formatter on its south edge.
+It has one clock, ``clk`` at 120.24 MHz, one asynchronous reset ``rst_n``, a
+128-bit road stream in, a 128-bit track stream out, and the scan and memory
+BIST pins on its west edge. Inside are four ``tf_tile`` instances and
+thirteen SRAM macros on one supply pair, VDD and VSS, whose pins are
+TopMetal2 straps. The behaviour at the ports is specified in the interface
+document. ``make handoff`` writes the views that the chip takes: the GDS,
+the abstract LEF, a Liberty view for each corner, the netlist, the SPEF and
+the SDC of each mode.
 
-Views
+Every figure below names the run that produced it. When a layout is rebuilt
+the tables are refreshed from the sources in this list, and the pin map is
+generated again.
+
+======================================== =========================== ==============================================
+figures                                  run                         source
+======================================== =========================== ==============================================
+pin map                                  top-r12 after its ECO       ``make pin-map`` on the abstract LEF
+supply, port timing, top's clock tree    top-s5 on top-r12 ECO       ``build/signoff/tf_top``
+tile's clock tree and drop               tile-s4 on tile-r5          ``build/signoff/tf_tile``
+insertion delay to every register        top-s5 and tile-s4          ``make report-clock-tree``
+drop with the supply at the strap ends   top-s5                      estimate, see Supply
+scan chains                              top-s5 netlist              ``make check-scan-top``
+BIST cycle count                         top-s5 bench and gatesim    run ``test=modes``
+======================================== =========================== ==============================================
+
+Pins
+----
+
+All signal pins are on three edges and on Metal2, Metal3 or Metal4, each a
+0.24 um wide shape reaching 0.96 um into the block.
+
+- The road input, ``road_ready`` and ``clk`` are on the north edge on Metal2
+  at a pitch of 1.92 um (four tracks). The group is centred at x = 2943.36 um
+  over the gap in the first SRAM row, where the input registers and the
+  clock root are, and not on the die's centre (x = 3350.16 um).
+- The 130 track pins are in the 60 um channel between tiles 1 and 2 on the
+  south edge. Neighbouring bits alternate between Metal2 and Metal4, so each
+  layer carries 65 pins at one track (0.48 um) from x = 3335.04 to
+  3365.76 um. The chip must reach them with upright Metal2 and Metal4 wires
+  at that pitch.
+- ``rst_n``, the scan pins and the BIST pins are on the west edge on Metal3
+  at 1.68 um, from y = 858.48 down to 821.52 um.
+
+The abstract obstructs Metal1 to TopMetal2 over the block, so chip wires do
+not cross it. The map below is generated from the abstract LEF by
+``scripts/pin_map.py`` (``make pin-map``, input ``PIN_MAP_LEF``, by default
+``handoff/tf_top.lef``). The committed copy was made from the abstract of
+top-r12 after its ECO.
+
+.. include:: generated/tf_top_pins.rst
+
+Supply
+------
+
+VDD and VSS enter on TopMetal2 straps that run east-west over the whole core
+width, from x = 4.8 to 6695.52 um: 19 of VDD and 20 of VSS, 2.2 um wide, at
+75.6 um for each net, the two nets alternating 37.8 um apart. Below them
+TopMetal1 stripes run north-south at the same pitch and reach the Metal1 cell
+rails through stacked vias, Metal5 stripes cross the SRAMs' Metal4 supply
+pins, and TopMetal1 crosses the tiles' Metal5 straps. The SRAM array supply
+(``VDDARRAY!``) is joined to VDD inside the block.
+
+TopMetal2 is the kit's top metal, and the abstract obstructs TopMetal1 and
+TopMetal2 between the straps. The chip's grid can therefore join the straps
+only at their ends, across the 4.8 um margins at the west and east edges. It
+must join every strap of both nets at both ends.
+
+Current
+~~~~~~~
+
+The current is the static one of the power analysis at the typical corner
+(1.2 V). The same current enters on VDD and leaves on VSS.
+
+============================= ========== ============ =========================
+workload                      power (mW) current (mA)  run
+============================= ========== ============ =========================
+bench ``test=workload``       186.6      155.5        top-s5
+MBIST march test              100.9      84.1         top-mbist on top-r9
+============================= ========== ============ =========================
+
+Of the workload's 186.6 mW, the four tiles take 31.6 mW each (tile-s4) and
+the thirteen SRAMs and the top's logic the rest. The MBIST figure is from an
+earlier layout with the tiles' share estimated from their views. Power and
+current at the slow and fast corners, and peak and dynamic current, were not
+analysed.
+
+With the current shared evenly, a VDD strap carries 8.2 mA and a VSS strap
+7.8 mA, against 35.2 mA for a 2.2 um TopMetal2 wire (16 mA/um, the
+technology LEF's DC limit as read by ``check-current-top``). The share of
+each strap depends on how the chip feeds the ends, and was not measured.
+
+Drop
+~~~~
+
+The specification allows 3% of static drop on each rail for the whole
+partition, and the two levels add. We gave 2% to the top's grid and 1% to
+the tile's.
+
+================================ ======= ================= ================= ============
+grid                             limit   VDD               VSS               run
+================================ ======= ================= ================= ============
+``tf_top``, straps to cell pins  2%      0.286% (3.43 mV)  0.289% (3.47 mV)  top-s5
+``tf_tile``, straps to cell pins 1%      0.112% (1.34 mV)  0.226% (2.71 mV)  tile-s4
+block, both added                3%      0.40%             0.52%
+================================ ======= ================= ================= ============
+
+Both analyses take the supply as ideal over the whole area of every strap,
+so the top's sources lie along the full length of its TopMetal2 straps. The
+chip cannot supply them that way, because it reaches the straps only at
+their ends. We therefore analysed the top's grid again with its sources at
+the strap ends (OpenROAD's PSM on the database of top-s5, with the instance
+powers of its workload run and the kit's sheet resistances). With the
+sources along the whole straps the same script gives sign-off's 3.43 mV on
+VDD, which checks the method.
+
+=========================================== ================= ================= ===========
+supply at the TopMetal2 straps              VDD               VSS               source
+=========================================== ================= ================= ===========
+whole length, as in sign-off                0.29% (3.43 mV)   0.29% (3.47 mV)   top-s5
+both ends of every strap, 10 um each        2.90% (34.8 mV)   2.73% (32.7 mV)   estimate
+west ends only                              10.6% (127 mV)    not run           estimate
+=========================================== ================= ================= ===========
+
+A 6.7 mm strap of 2.2 um has about 44 ohm end to end, so the drop grows
+tenfold once the feed is at the ends. Fed at both ends, the top's grid
+alone exceeds its 2% share on both rails, and with the tile's drop the
+block reaches 3.01% on VDD and 2.95% on VSS before the chip's own drop from
+its pads to the strap ends. No drop is left to the chip, because fed at the
+ends the block already uses its whole 3%. The worst point is in tile 1,
+about 2.5 mm from the west edge. These estimates are not sign-off figures,
+and the script that made them is not one of the project's checks. Meeting
+3% as the chip can feed the block needs a stronger grid in the block (wider
+or more TopMetal2 straps), which is a change to the layout, and a chip
+analysis with the real feeds.
+
+Clock
 -----
 
-The hand-off views of each level are built by the Makefile from a clean
-checkout. They are not committed.
+``clk`` enters on Metal2 at x = 2943.36 um on the north edge and is timed as
+driven by an ``sg13g2_buf_4``. The top's tree clocks each SRAM about 0.7 ns
+and each tile pin about 1.9 ns ahead of its own registers, so that the
+tiles' registers land near the top's. The insertion delay from the ``clk``
+pin, without derates, is in the table (func mode, ``make report-clock-tree`` on
+the sign-off netlists and parasitics of top-s5 and tile-s4).
 
-========== =============================================================
-view       made by
-========== =============================================================
-netlist    ORFS synthesis and the final database of each level
-LEF        ``make tile-abstract`` for ``tf_tile``; the top's final stage
-Liberty    one file per corner, each written in a session of its own
-GDS        ``make tile-final`` and ``make top-final``
-SPEF, SDC  the sign-off run of each level (``build/signoff/NAME``)
-========== =============================================================
+==================== ======= ========== ========== ========== ========== ========== ==========
+sinks                count   slow mean  slow min   slow max   fast mean  fast min   fast max
+==================== ======= ========== ========== ========== ========== ========== ==========
+top registers        5,122   3.907      3.455      4.806      1.686      1.499      2.092
+tile 0 registers     6,522   4.103      3.903      4.269      1.830      1.745      1.895
+tile 1 registers     6,522   4.073      3.873      4.240      1.803      1.716      1.868
+tile 2 registers     6,522   4.002      3.802      4.168      1.761      1.674      1.827
+tile 3 registers     6,522   4.003      3.803      4.170      1.767      1.681      1.833
+SRAM clock pins      26      3.182      2.997      3.438      1.367      1.284      1.476
+all registers        31,210  4.023      3.455      4.806      1.773      1.499      2.092
+==================== ======= ========== ========== ========== ========== ========== ==========
 
-The tile's Liberty views come from the routed database with its extracted
-parasitics and propagated clock, from constraints without a driving cell,
-since ``write_timing_model`` would add the clock port's driver to every arc.
-The top's tree clocks each tile 1.9 ns ahead of its own registers, the
-latency of the tile's tree at the slow corner (plan, Clock tree).
+All figures are in ns, slow is slow_1p08V_125C and fast fast_1p32V_m40C.
+The port budgets count from the mean arrival at the top's registers, 3.908 ns
+at slow and 1.686 ns at fast (top-s5, ``report-clock-tree`` figures). This is the
+insertion delay that the chip's tree must balance the neighbours' registers
+against, so the chip must deliver the edge to ``clk`` that much earlier than
+to the port registers of the road finder and the link formatter. The delay changes
+by a factor of 2.3 between the corners, so a chip tree that matches it at
+one corner with wire and not with cells will miss at the other.
 
-Outline and pins
-----------------
+The block's own skew, the spread of arrivals, is below.
 
-``tf_top`` is a 4.5:1 rectangle of about 6700 x 1489 um (plan, Size). The
-road input and ``clk`` are on the north edge, centred on the gap in the
-first SRAM row, not on the die. The track output is on the south edge in the
-60 um centre channel on Metal2 and Metal4. ``rst_n``, the scan pins and the
-BIST pins are on the west edge. The top's supply pins are on TopMetal2.
-Signals use Metal1 to Metal5.
+=============================================== ========= ========= =========
+sinks                                           slow      fast      run
+=============================================== ========= ========= =========
+top registers (sign-off ``clock_skew_ns``)      1.351     0.594     top-s5
+top's port registers, limit 0.5 ns              0.427     0.181     top-s5
+registers of one tile                           0.367     0.153     flat
+all registers of the block                      1.351     0.594     flat
+=============================================== ========= ========= =========
 
-Timing at the ports
--------------------
+The widest spread is the top's own, from the MBIST address flops (earliest)
+to the road buffer's write holding register (latest). The tile's own run
+reads 0.361 ns at slow (tile-s4), with its ``clk`` pin as the source.
 
-The budgets are the specification's: roads 3.3 ns, tracks 3.7 ns, scan and
-BIST 4.2 ns, counted from the mean clock arrival at the port registers, with
-a driver of ``sg13g2_buf_4`` and a load of 20 fF. Every output comes from a
-register, and every input except ``track_ready`` goes straight into one.
-``track_ready`` feeds the enable of the output register, so it has a short
-combinational path inside the block.
+Port timing
+-----------
 
-``rst_n`` is asynchronous and is synchronized in both directions. It must
-be low for at least 8 clock cycles, and ``clk`` must run meanwhile.
+Each port's budget is the delay outside the block, counted from the
+reference edge, the mean clock arrival at the top's registers above. The
+neighbour is taken as an ``sg13g2_buf_4`` driving each input, and each output
+drives 20 fF. Every input of the table but ``track_ready`` goes straight to
+a register (``scan_in`` to the first flop of a tile chain), every output
+leaves one, and each passes one buffer on the way.
+
+- An input must be valid at the pin no later than its budget after the
+  reference edge, and must not change before that edge (``-min`` 0).
+- An output is valid at the pin by the period less 0.25 ns of uncertainty
+  less its budget, after the reference edge. In func that is 4.766 ns for
+  ``road_ready``, 4.366 ns for the track outputs and 3.866 ns for the west
+  pins. It does not change before 0.05 ns after the edge. The neighbour's
+  capture path, from our pin to its register's setup, must fit in the
+  budget, and its hold at our pin must be met at 0 ns.
+
+The slacks are sign-off's worst in func mode (top-s5). A positive slack is
+margin left to the neighbour. An input may arrive that much later than its
+budget or change that much before the reference edge, and an output comes
+that much earlier than its deadline or changes that much after its earliest
+time.
+
+======================= ====== ===== =========== ============= ============= ========
+ports                   dir    edge  budget (ns) setup, slow   hold, fast    neighbour
+======================= ====== ===== =========== ============= ============= ========
+``road_data``           in     north 3.3         2.355         0.046         road finder
+``road_valid``          in     north 3.3         2.909         0.275         road finder
+``road_ready``          out    north 3.3         3.725         0.323         road finder
+``track_ready``         in     south 3.7         1.127         0.280 or more link formatter
+``track_valid``         out    south 3.7         3.680         0.162         link formatter
+``track_data``          out    south 3.7         2.527         0.308         link formatter
+``bist_start``          in     west  4.2         1.798         0.373         test
+``bist_done``           out    west  4.2         2.743         0.278         test
+``bist_fail``           out    west  4.2         3.378         0.110         test
+``scan_out``            out    west  4.2         2.867         0.141         test
+``scan_in`` (shift)     in     west  4.2         42.658        0.196         test
+======================= ====== ===== =========== ============= ============= ========
+
+``track_ready`` drives the enable of the output register through a short
+path, and its hold from the pin is not listed apart, so the table gives the
+worst hold of the registers it reaches. ``scan_in`` is a false path for
+setup in func and mbist, because a tile samples it only while ``scan_en`` is
+high, and its setup is timed in shift at 50 ns. ``scan_out`` is driven by
+the last flop of its chain, a top flop, in every mode. mbist gives the same
+slacks as func, and shift more.
+
+``scan_mode``, ``scan_en`` and ``bist_en`` are held constant by case
+analysis in every mode and are not timed. ``rst_n`` reaches only the
+synchronizer in func and mbist, and is bounded there to one period from the
+pin with no hold check.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It passes two flops in
+both directions, so the block enters and leaves reset on clock edges. It must
+be low for at least 8 cycles of ``clk``, and ``clk`` must run meanwhile. With
+``a`` the first edge that samples ``rst_n`` low and ``b`` the first that
+samples it high again:
+
+- ``road_ready`` and ``track_valid`` are low from just after edge ``a+1``;
+- ``road_ready`` rises just after edge ``b+2``, and the first input word is
+  taken at edge ``b+3``;
+- words sent at edges ``a`` and ``a+1`` are lost.
+
+The constants survive the reset, the registers return to their reset values,
+and every road and track word inside is discarded. In shift mode the
+synchronizer is bypassed and ``rst_n`` drives every reset pin directly, so it
+must stay high while the chains shift.
 
 Modes
 -----
 
-``scan_mode``, ``scan_en`` and ``bist_en`` are static in each mode and
-change only inside a reset (interface, Operating modes). After a scan shift
-or a BIST run the constant memory must be written again before roads are
-sent.
+================ ============= =========== =========== ==========
+mode             ``scan_mode`` ``scan_en`` ``bist_en`` ``clk``
+================ ============= =========== =========== ==========
+func             0             0           0           8.316 ns
+shift            1             1           0           50 ns
+capture          1             0           0           not signed off
+mbist            0             0           1           8.316 ns
+================ ============= =========== =========== ==========
 
-Power
------
+``scan_mode`` and ``bist_en`` change only while ``rst_n`` is low, at least 2
+cycles after it falls and at least 2 cycles before it rises, with ``clk``
+running. A mode change is therefore a reset of at least 8 cycles with the
+pins changed inside it. ``scan_en`` changes only while ``scan_mode`` is high.
+It fans out to every scan flop, and the flow built that tree for six core
+periods (49.9 ns, one shift cycle), so the tester should change it at least
+one shift period ahead of the next ``clk`` edge. Capture is not a mode of the
+sign-off and its timing was not checked. After a shift or an MBIST run the
+constant memory holds test data, and every sector in use must be written
+again before roads are sent.
 
-VDD and VSS enter on TopMetal2. The SRAM array supply VDDARRAY is joined to
-VDD inside the block. The static IR-drop budget is 2% for the top's own grid
-and 1% for each tile, and the integrator's grid must keep its own share
-below the rest of the chip's budget, because the drops add.
+Memory BIST
+-----------
+
+The BIST runs March C- on all thirteen SRAMs at once, on ``clk`` at the
+functional period. The procedure is:
+
+#. Take ``rst_n`` low with ``clk`` running, and after at least 2 cycles set
+   ``bist_en`` high (``scan_mode`` and ``scan_en`` low).
+#. Release ``rst_n`` at least 2 cycles later and at least 8 cycles after it
+   fell.
+#. Hold ``bist_start`` high for at least one cycle. The first cycle in which
+   it is high after the reset starts the test, and later ones are ignored.
+#. Wait for ``bist_done``. It rises 5,129 cycles after the edge that samples
+   ``bist_start`` high (42.7 us at 8.316 ns). The specification bounds it at
+   5,120 to 6,000 cycles.
+#. Read ``bist_fail`` while ``bist_done`` is high. A high ``bist_fail``
+   means that a read differed from the expected data. Both pins hold until
+   the next reset and are low outside mbist.
+#. Reset again with ``bist_en`` low and write the constants again.
+
+``road_ready`` and ``track_valid`` stay low in mbist. The count of 5,129 is
+from the bench on RTL and on the final netlist of top-s5 (``test=modes``,
+edges 503 to 5632), and the two stuck-bit runs, which must end with
+``bist_fail`` high, take the same count.
+
+Scan
+----
+
+The block has eight chains of muxed scan flops from ``scan_in[c]`` to
+``scan_out[c]``, shifted at 20 MHz (50 ns). Chain ``c`` runs through chain
+``c mod 4`` of two tiles, with a lockup latch (``tf_scan_lockup``, open while
+``clk`` is low) after each, then through a tail flop and a segment of top
+flops that runs towards the west pins. Tiles 0 to 3 stand west to east.
+
+===== ============== ================================ ============== ========== ===============
+chain ``scan_in`` y  tile chains and lockups          top flops      length     ``scan_out`` y
+===== ============== ================================ ============== ========== ===============
+0     853.44         tile 0 (1,630), tile 2 (1,630)   642            3,902      840.00
+1     851.76         tile 0 (1,631), tile 2 (1,631)   640            3,902      838.32
+2     850.08         tile 0 (1,630), tile 2 (1,630)   640            3,900      836.64
+3     848.40         tile 0 (1,631), tile 2 (1,631)   640            3,902      834.96
+4     846.72         tile 1 (1,630), tile 3 (1,630)   640            3,900      833.28
+5     845.04         tile 1 (1,631), tile 3 (1,631)   640            3,902      831.60
+6     843.36         tile 1 (1,630), tile 3 (1,630)   640            3,900      829.92
+7     841.68         tile 1 (1,631), tile 3 (1,631)   640            3,902      828.24
+===== ============== ================================ ============== ========== ===============
+
+Pin positions are in um on the west edge. The chains hold 31,210 flops. The
+lockups after the tiles of chain ``c`` are ``g_link[c]`` and ``g_link[c+8]``,
+and its tail flop is ``g_chain[c].u_tail``. Chain 0's top segment also holds
+the reset synchronizer's two flops. Lengths are from the netlist of top-s5,
+and ``make check-scan-top`` shifted every chain in simulation with the
+delay equal to its length and without inversion. A full load takes 3,902
+shift cycles, 195.1 us at 20 MHz. In shift mode sign-off has 3.053 ns of
+setup slack at slow and 0.046 ns of hold at fast (top-s5), and flat timing
+finds the same ten hold misses at fast as in func (see below).
+
+What is left to the chip
+------------------------
+
+- Metal fill and density. The top's GDS holds filler cells but no metal or
+  active fill, and neither level's density rules were run. The chip must fill
+  the block's area and check density there. Fill adds capacitance that no
+  sign-off extraction saw, and top-s5 ends with 3 ps of setup slack, so the
+  block must be timed again with its fill.
+- The kit's extra DRC rules. The top's sign-off ran the kit's main deck (590
+  rules, no marker) and left out the extra rules, as a release of a design
+  over 10,000 cells does, because two of their decks ran over five hours on
+  the top. These are the extra front-end rules (wells, active, gate, implants,
+  contacts), the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1) and the extra
+  back-end rules (metal, via, fill and slit rules). The tiles ran them with no
+  marker (tile-s4). The chip must run them over the top's own area.
+- Antennas. The abstract carries no antenna areas, so the chip's check cannot
+  judge its wires into our pins. Each input drives one buffer. The
+  tile inputs were not judged at the top either, and the kit's stricter
+  antenna deck was not run.
+- Supply. The drop was signed off with the supply along every strap, not at
+  the ends (see Supply). Dynamic drop and electromigration under the chip's
+  grid were not analysed.
+- Timing. Flat timing across the levels misses setup by 0.131 ns on two top
+  paths from the road buffer head to an SRAM address register (sign-off reads
+  them at +0.037 ns) and hold at the fast corner by 0.040 ns on ten context
+  bus bits into a tile, and a chip timed with our Liberty view does not see
+  either. No crosstalk analysis was run, and capture in scan mode is not timed.
+- Black boxes. LVS and DRC at the top hold the tiles and SRAMs as
+  black boxes, with the tiles checked in their own run and the SRAMs as the
+  kit delivers them.
