@@ -57,3 +57,21 @@ sign-off checks failed         16             10 (8 stale rows)
 Utilization rises from 62.2% at placement to 70.9% at the end, most of it
 clock buffers (about 1,900 ``sg13g2_buf_16``). The specification sets only
 the starting figure (58%), which placement holds.
+
+Tile-r6: one build with the top
+-------------------------------
+
+The tile was built again from the commit at which the top's run top-r13
+started its chain (e888f2d; no tile input changed up to the commit of
+top-r13), so that both levels and their sign-off runs come from one tree.
+It took 33 minutes at eight threads, 16 of them in detailed routing. Its
+DEF, LEF and the three Liberty views are byte for byte those of tile-r5, so
+the RTL freeze and the stitch change after tile-r5 left the tile's layout as
+it was, and every tile figure of the earlier records holds for tile-r6.
+Only the GDS differs, in its time stamps.
+
+Sign-off run tile-s5 (``--record``, ``runs/excerpts/tf_tile_signoff_s5.txt``)
+ends in SIGNOFF PASS with 27 checks passed, setup +0.288 ns and hold
++0.040 ns at the fast corner, as tile-s4. Its mutant draw kills 29 of 30,
+one more than tile-s4, through the bench's new ``extremes`` input. The one
+survivor, 2 in ``tf_param``, is listed in the verification notes.
