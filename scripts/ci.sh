@@ -37,7 +37,6 @@ step tile_early signoff run signoff/tf_tile.toml --early "$(make -s -f Makefile 
 step top_gpl make -s top-synth top-gpl
 step top_floorplan make -s check-top-floorplan
 step top_floorplan_selftest make -s check-top-floorplan-selftest
-step antenna_selftest make -s antenna-strict-selftest
 step top_early signoff run signoff/tf_top.toml --early "$(make -s -f Makefile print-top-gpl-odb)" -j 8 --out build/ci/signoff_top_early
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -46,6 +46,12 @@ step current_top make check-current-top
 step layout_tile make check-tile-final
 step layout_top make check-top-final
 step flat_timing make flat-timing
+step view_compare make view-compare
+step antenna_strict_selftest make antenna-strict-selftest
+step antenna_strict_tile make antenna-strict LEVEL=tf_tile
+step antenna_strict_top make antenna-strict LEVEL=tf_top
+step chi2_latency make check-chi2-latency-selftest
+step reports make reports
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
