@@ -405,9 +405,10 @@ needs a lead of about 1.2 ns less its own clock-to-output at the slow
 corner, and the lead shrinks with the tree at the fast corner, about as the
 hold does. The address and data paths lose what the read paths gain. On
 top-r12 they had 5.0 ns of setup slack and the read paths 1.4 ns, so the
-lead costs them nothing that matters. On top-r12's placement the lead of
-0.7 ns left 2,198 hold endpoints for the tree's repair, which added 2,045
-buffers; 1.2 ns left 1,327 endpoints and 544 buffers.
+lead costs them nothing that matters. With the lead of 0.7 ns, top-r12
+ended with 2,153 hold buffers, 1,008 of them on SRAM pins. With 1.2 ns and
+the second move below, top-r13 ends with 1,408, and 12 on SRAM pins. The
+rest mend register-to-register paths between clock gates' branches.
 
 The tile's lead is a slow-corner figure, and the tile's tree and the top's
 scale alike with the corner, since both are chains of the same buffer.

@@ -171,3 +171,13 @@ corner), and their hold is the worst over the corners.
      - 0 (sign-off)
      - 715,614
      - ``top_route.rst``, ``signoff.rst``
+   * - tile-r6
+     - tf_tile
+     - GDS, sign-off tile-s5 (SIGNOFF PASS); same DEF and views as tile-r5
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 829,408
+     - ``tile_route.rst``

@@ -167,3 +167,72 @@ which also ran ``repair_design``, added 22 buffers on nets that the resizer
 judged by wire load models and ended at -0.028 ns setup with slews of up to
 2.6 ns, so the stage no longer runs it. Sign-off run top-s5 on the result
 ends in SIGNOFF PASS.
+
+Top-r13: leads from both corners, a second move, tile edge diodes
+-----------------------------------------------------------------
+
+Top-r13 is the top built again, with tile-r6, from commit d85f62d, whose
+flow inputs are those of the later commits but for one comment in
+``flow/tf_top/config.mk``. Synthesis, floorplan and placement are those of
+top-r12 (28,986 cells at placement). Four things changed, each from a
+finding on top-r12 (design review, rows 31 to 33):
+
+- The SRAM lead went from 0.7 to 1.2 ns, from the macros' input hold at
+  both corners with the uncertainty and the margin.
+- Tile, SRAM and clock gate pins are moved a second time once the clock
+  nets are buffered. On top-r12 the repeaters of the first move left the
+  tiles 1.29 to 1.41 ns ahead of the register mean instead of 1.9 ns, and
+  the head gate's registers 0.9 ns late, which made the head-to-address
+  path the worst of the top.
+- A diode stands beside each tile input and each gate that a tile drives,
+  2,150 in all, because the strict antenna deck found 267 tile input nets
+  over the ratio on top-r12's GDS.
+- The ECO repairs hold to the flow's 0.1 ns margin and may not take setup
+  below its 0.1 ns margin.
+
+After the second move the tree's log reads::
+
+    After the second pass: ungated registers 4.127 ns, gated ones 4.225 ns
+      g_const[1].u_sram/u_macro/A_CLK                2.574 ns   -1.553 ns
+      g_const[8].u_sram/u_macro/A_CLK                3.097 ns   -1.031 ns
+      g_tile[0].u_tile/clk                           2.324 ns   -1.803 ns
+      g_tile[1].u_tile/clk                           2.112 ns   -2.015 ns
+
+Global routing ended with no overflow, and repair left +0.12 ns of setup and
++0.10 ns of hold. Detailed routing took 2 h 06 min at eight threads against
+1 h 09 min for top-r12, in five antenna rounds (259, 16 and 3 diodes after
+the first). Its last violations, a few shorts on Metal2 to Metal5 just
+north of the tiles' pin rows where the diodes stand, took about ten
+iterations to clear. The ECO added 117 hold buffers and split the same four
+clock nets.
+
+Hold buffers are counted as ``sg13g2_dlygate4sd3_1`` cells in the
+databases, since the resizer's own count covers only its last pass. Channel
+A's figures are the global-route guides' track usage between the two SRAM
+rows (``scripts/channel_usage.py``).
+
+=================================== ========== ==========
+figure                              top-r12    top-r13
+=================================== ========== ==========
+SRAM lead, target (ns)              0.7        1.2
+SRAM lead after the tree (ns)       -0.02 to   1.03 to
+                                    0.60       1.55
+tile lead after the tree (ns)       1.29 to    1.80 to
+                                    1.41       2.02
+hold buffers after the tree         2,057      1,229
+hold buffers, final                 2,153      1,408
+hold buffers on SRAM pins, final    1,008      12
+setup / hold at GRT (ns)            -0.03 /    +0.12 /
+                                    +0.10      +0.10
+channel A usage, Metal2/3/4/5       43.5/65.6/ 41.6/65.1/
+                                    5.6/41.9%  5.3/41.2%
+ECO: setup slow, hold fast (ns)     +0.003,    +0.108,
+                                    +0.050     +0.081
+cells at the final stage            33,442     32,692
+antenna diodes                      483        2,505
+utilization of the core less macros 71.8%      71.7%
+=================================== ========== ==========
+
+The hold buffers that remain mend register-to-register paths between the
+branches of the clock gates, whose registers the tree still spreads by
+up to 0.4 ns around the mean.

@@ -106,12 +106,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Macro clock leads. The SRAM's input hold is up to 1.02 ns at the slow
-# corner and 0.48 ns at the fast one, and with 0.05 ns of uncertainty and the
-# 0.1 ns margin a lead of 0.7 ns cost 2,045 hold buffers at the tree on the
-# placement of top-r12; 1.2 ns cost 544. The address and data paths into the
-# SRAMs had 5.0 ns of setup slack, which the lead shortens by as much as it
-# gives the read paths (1.4 ns). The tile's lead is its own clock latency at
-# the slow corner (tile sign-off run, clock_latency_ns).
+# corner and 0.48 ns at the fast one. With 0.05 ns of uncertainty and the
+# 0.1 ns margin, a lead of 0.7 ns left 1,008 hold buffers on the SRAM pins
+# of top-r12 (2,153 in all), and 1.2 ns left 12 on top-r13 (1,408 in all).
+# The address and data paths into the SRAMs had 5.0 ns of setup slack,
+# which the lead shortens by as much as it gives the read paths (1.4 ns).
+# The tile's lead is its own clock latency at the slow corner (tile
+# sign-off run, clock_latency_ns).
 export MACRO_CLOCK_LEAD_SRAM = 1.2
 export MACRO_CLOCK_LEAD_TILE = 1.9
 # Longest clock wire without a buffer, after the tree (macro_clocks.tcl).

@@ -1,0 +1,69 @@
+Timing across the hierarchy, top-s5 to top-r13
+==============================================
+
+Flat timing (``make flat-timing``) reads both levels' netlists and sign-off
+SPEFs, with every tile instance in place, and is the assembled design's
+timing. On tile-s4 and top-s5 it missed setup by 0.131 ns on two paths from
+the road buffer's head registers to an SRAM address register, where the
+top's sign-off read +0.003 ns, and hold by 0.040 ns at the fast corner on
+ten context bus bits into a tile, where sign-off read +0.046 ns from the
+tile's views.
+
+Cause of the 1.3%
+-----------------
+
+Sign-off and the flow read the standard cell Liberty of the flow platform
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3 of June 2025).
+Flat timing read the kit's own copy (``libs.ref/sg13g2_stdcell/lib``,
+revision 0.1.4 of November 2025), whose cells are about 1.3% slower at the
+slow corner. The SPEF corner, derates, slews and loads were the same. The
+SRAM views of the two folders differ only in the unit of one
+``max_capacitance`` line.
+
+::
+
+    platform:  date : "$Date: Fri Jun 13 13:26:46 2025 $"; revision : "$Revision: 0.1.3 $";
+    kit:       date : "$Date: Tue Nov  4 18:39:49 2025 $"; revision : "$Revision: 0.1.4 $";
+
+Flat timing now reads the platform's files, as the flow and sign-off do
+(``FLAT_LIB_DIR`` names another folder). On the same layouts it then gives
+sign-off's setup figure exactly, and the library accounts for 48 ps of the
+86 ps hold gap on the context bus (``excerpts/flat_timing_s5_platform_libs.txt``):
+
+====== ========= ============ ============ ============ ============
+mode   corner    setup before setup after  hold before  hold after
+====== ========= ============ ============ ============ ============
+func   slow      -0.131       +0.003       +0.111       +0.156
+func   fast      +2.393       +2.437       -0.040       +0.008
+shift  slow      +2.654       +2.679       +0.111       +0.156
+shift  fast      +5.943       +5.959       -0.040       +0.008
+mbist  slow      -0.131       +0.003       +0.111       +0.156
+mbist  fast      +2.393       +2.437       -0.040       +0.008
+====== ========= ============ ============ ============ ============
+
+The newer revision is the kit's later characterisation, so a design that
+meets on the platform's files by 3 ps would miss on the kit's. The margin
+for it is taken in top-r13, below.
+
+Views against flat timing
+-------------------------
+
+``make view-compare`` (record ``view_compare.rst``) times every tile pin
+both ways. The remaining 0.053 ns of hold on ``ctx_data[278]`` at the fast
+corner comes from two causes. ``write_timing_model`` drops the 5% derates
+while it folds the tile's own tree (0.79 ns at the fast corner) into the
+check arcs, and the top's cell derate does not reach a check arc
+(0.044 ns). The views were also written with an ideal edge on ``clk``,
+while the top's tree brings 0.06 to 0.10 ns of slew at the fast corner,
+which makes the tile's tree later (0.039 ns). Data slews give about
+0.024 ns back. Neither can be written into a scalar check arc, so the top
+keeps the margin instead: its flow and now its ECO repair hold to 0.1 ns,
+which covers both.
+
+The lead of the tile clocks was the other part of finding 31. The first
+move of the tile pins was made before the long clock wires were buffered,
+and the repeaters left the tiles 1.29 to 1.41 ns ahead of the registers'
+mean on top-r12, not 1.9 ns, so the tiles' registers came 0.14 ns after
+the top's mean at the slow corner (``make report-clock-tree`` on top-s5).
+The same repeaters had left the head gate's registers late, which made the
+head-to-address path the top's worst.
