@@ -129,7 +129,8 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - medium
      - Macros clocked early by about 0.7 ns, or delay cells budgeted; hold
        repaired with both corners loaded.
-     - not yet run: hold at slow_1p08V_125C after the first routed top
+     - hold at both corners in sign-off run top-s6 on top-r13, with the
+       lead of row 32
    * - 17
      - 130 track pins on Metal2 do not fit the 60 um centre channel.
      - medium
@@ -141,14 +142,16 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - MBIST activity was missing from the IR analysis.
      - low
      - The top is also analysed with the MBIST run as workload.
-     - not yet run
+     - ``power`` and ``ir`` of the MBIST variant of ``signoff/tf_top.toml``
+       on top-r13 (run top-s6-mbist)
    * - 19
      - Flow scan insertion adds no lockup latch and ignores chain order, so
        chains through the tiles break or miss the ``scan_out`` budget.
      - low
      - Tile-to-tile links and lockups are RTL instances, every chain ends
        on a top flop near the west pins.
-     - not yet run: scan shift simulation through every chain
+     - ``make check-scan-top``: eight chains shift through both levels
+       on top-r13
    * - 20
      - The clock-gate cell is dont_use in the kit.
      - low
@@ -178,7 +181,8 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - low
      - Top tree balanced against the tile views of both corners, hold
        cells budgeted on the bus.
-     - not yet run: flat hold at the fast corner
+     - ``make flat-timing`` on tile-s5 and top-s6, both corners (rows 31
+       and 32)
    * - 25
      - Margins, halos, pin groups and tracks were left at platform
        defaults that do not fit the bands.

@@ -88,21 +88,59 @@ foreach net [$block getNets] {
 }
 puts "Clock nets split by fanout: $split buffers"
 
-# LOCKUP CLOCKS
-# A lockup on a trunk net far from its driver gets a slow edge. It goes to
-# the nearest leaf net of the ungated tree with room for another pin.
+# PORT DRIVERS
+# In top-r13 the tree's second move took out the repeater that drove each
+# scan_out port, since repair had named it wire*, and left the scan segment's
+# own buffer driving nothing. A port without a driver is joined to that
+# buffer's net again.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} continue
+  set name [$bterm getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name -> chain]} {
+    error "output port $name has no driver"
+  }
+  set segment [$block findInst "scan_out_${chain}_segment"]
+  if {$segment eq "NULL"} {
+    error "output port $name has no driver and no segment buffer"
+  }
+  set segment_net [[$segment findITerm X] getNet]
+  $bterm disconnect
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  $bterm connect $segment_net
+  eco_unroute $segment_net
+  puts "Output port $name joined to [$segment getName]"
+}
+
+# LOCKUP AND TRUNK CLOCKS
+# A lockup on a trunk net far from its driver gets a slow edge, as does a
+# register that the tree left on a trunk net of the ungated tree
+# (u_mbist/start in top-r13, 157 ps at the typical corner). Each goes to the
+# nearest leaf net of the ungated tree with room for another pin.
 set leaves [lmap net [$block getNets] {
   if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
   set net
 }]
 set moved 0
 foreach latch [$block getInsts] {
-  if {[[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
-  set gate [$latch findITerm GATE_N]
+  set master [[$latch getMaster] getName]
+  if {$master eq "sg13g2_dllrq_1"} {
+    set gate [$latch findITerm GATE_N]
+  } elseif {[string match sg13g2_sdf* $master]} {
+    set gate [$latch findITerm CLK]
+    if {$gate eq "NULL" || [$gate getNet] eq "NULL"} continue
+    if {![regexp {^clknet_\d+_\d+_\d+_clk$} [[$gate getNet] getName]]} continue
+  } else {
+    continue
+  }
   set x [[$latch getBBox] xMin]
   set y [[$latch getBBox] yMin]
   set output [[$gate getNet] getFirstOutput]
-  if {$output ne "NULL" && [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]]} {
+  set trunk [expr {$master ne "sg13g2_dllrq_1"}]
+  if {$output ne "NULL" && ($trunk || [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]])} {
     set box [[$output getInst] getBBox]
     if {abs([$box xMin] - $x) + abs([$box yMin] - $y) < 100000} continue
   }
@@ -125,7 +163,7 @@ foreach latch [$block getInsts] {
   eco_unroute $best
   incr moved
 }
-puts "Lockup latches moved to a leaf net: $moved"
+puts "Lockups and trunk registers moved to a leaf net: $moved"
 
 # REPAIR
 # The resizer has no parasitics for the nets that the edits above create and

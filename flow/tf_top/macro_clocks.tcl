@@ -228,16 +228,20 @@ proc macro_clock_net_arrival {net} {
   return [macro_clock_arrival [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]]
 }
 
+# Only the repeaters of a chain that a pin has left are candidates, and only
+# once they drive nothing, since repair also names the repeaters of signal
+# nets, such as those before the scan_out ports, wire*.
 proc macro_clock_remove_dangling {} {
   set block [ord::get_db_block]
   set removed 0
   set found 1
   while {$found} {
     set found 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(wire|max_length)\d+$} [$inst getName]]} continue
+    foreach name $::macro_clock_left {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
       set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && [macro_clock_sinks $output] > 0} continue
+      if {$output ne "NULL" && ([macro_clock_sinks $output] > 0 || [llength [$output getBTerms]] > 0)} continue
       odb::dbInst_destroy $inst
       if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
         odb::dbNet_destroy $output
@@ -249,10 +253,18 @@ proc macro_clock_remove_dangling {} {
   return $removed
 }
 
+set ::macro_clock_left {}
+
 proc macro_clock_second_move {iterm pin target} {
   set arrival [macro_clock_arrival $pin]
   if {$arrival eq ""} { return 0 }
   set head [macro_clock_chain_head $iterm]
+  set net [$iterm getNet]
+  while {$net ne $head} {
+    set buffer [[$net getFirstOutput] getInst]
+    lappend ::macro_clock_left [$buffer getName]
+    set net [[$buffer findITerm A] getNet]
+  }
   set head_arrival [macro_clock_net_arrival $head]
   set chain 0.0
   if {$head ne [$iterm getNet] && $head_arrival ne ""} {
