@@ -119,7 +119,10 @@ foreach bterm [$block getBTerms] {
 # A lockup on a trunk net far from its driver gets a slow edge, as does a
 # register that the tree left on a trunk net of the ungated tree
 # (u_mbist/start in top-r13, 157 ps at the typical corner). Each goes to the
-# nearest leaf net of the ungated tree with room for another pin.
+# nearest leaf net of the ungated tree with room for another pin. A register
+# moves only if its clock slew at the slow corner is over the typical
+# corner's limit of 150 ps: moving all nine such registers of top-r13
+# lengthened their new leaves and broke hold by 0.23 ns on their neighbours.
 set leaves [lmap net [$block getNets] {
   if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
   set net
@@ -133,14 +136,14 @@ foreach latch [$block getInsts] {
     set gate [$latch findITerm CLK]
     if {$gate eq "NULL" || [$gate getNet] eq "NULL"} continue
     if {![regexp {^clknet_\d+_\d+_\d+_clk$} [[$gate getNet] getName]]} continue
+    if {[get_property [get_pins "[$latch getName]/CLK"] slew_max] <= 0.150} continue
   } else {
     continue
   }
   set x [[$latch getBBox] xMin]
   set y [[$latch getBBox] yMin]
   set output [[$gate getNet] getFirstOutput]
-  set trunk [expr {$master ne "sg13g2_dllrq_1"}]
-  if {$output ne "NULL" && ($trunk || [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]])} {
+  if {$output ne "NULL" && [regexp {^clknet_leaf_\d+_clk$} [[$gate getNet] getName]]} {
     set box [[$output getInst] getBBox]
     if {abs([$box xMin] - $x) + abs([$box yMin] - $y) < 100000} continue
   }
