@@ -129,7 +129,7 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - medium
      - Macros clocked early by about 0.7 ns, or delay cells budgeted; hold
        repaired with both corners loaded.
-     - hold at both corners in sign-off run top-s6 on top-r13, with the
+     - hold at both corners in sign-off run top-s7 on top-r13, with the
        lead of row 32
    * - 17
      - 130 track pins on Metal2 do not fit the 60 um centre channel.
@@ -143,7 +143,7 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - low
      - The top is also analysed with the MBIST run as workload.
      - ``power`` and ``ir`` of the MBIST variant of ``signoff/tf_top.toml``
-       on top-r13 (run top-s6-mbist)
+       on top-r13 (run top-s7-mbist, 229.1 mW)
    * - 19
      - Flow scan insertion adds no lockup latch and ignores chain order, so
        chains through the tiles break or miss the ``scan_out`` budget.
@@ -181,7 +181,7 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - low
      - Top tree balanced against the tile views of both corners, hold
        cells budgeted on the bus.
-     - ``make flat-timing`` on tile-s5 and top-s6, both corners (rows 31
+     - ``make flat-timing`` on tile-s5 and top-s7, both corners (rows 31
        and 32)
    * - 25
      - Margins, halos, pin groups and tracks were left at platform

@@ -67,3 +67,51 @@ mean on top-r12, not 1.9 ns, so the tiles' registers came 0.14 ns after
 the top's mean at the slow corner (``make report-clock-tree`` on top-s5).
 The same repeaters had left the head gate's registers late, which made the
 head-to-address path the top's worst.
+
+Top-r13
+-------
+
+Top-r13 (record ``top_route.rst``) sets the SRAM lead from the macros' hold
+at both corners, moves the tile and gate pins a second time once the clock
+nets are buffered, and repairs hold in the ECO to the flow's 0.1 ns margin
+without giving up setup. Flat timing on tile-s5 and top-s7 meets in every
+mode at both corners (``excerpts/flat_timing_summary.txt``):
+
+====== ========= ============ ============ ===========================
+mode   corner    setup (ns)   hold (ns)    select loop, each tile (ns)
+====== ========= ============ ============ ===========================
+func   slow      +0.108       +0.192       +2.956
+func   fast      +2.554       +0.046       +6.058
+shift  slow      +2.735       +0.192       +44.640
+shift  fast      +5.972       +0.046       +47.742
+mbist  slow      +0.108       +0.192       +2.956
+mbist  fast      +2.554       +0.046       +6.058
+====== ========= ============ ============ ===========================
+
+The worst hold at the fast corner is inside a tile, between two registers
+of ``u_track_out`` (tile sign-off reads +0.040 ns there). The worst setup
+path is still the road buffer's head to an SRAM address register, now with
+0.105 ns more slack, because the head gate's registers are no longer late.
+With the kit's later Liberty revision (``FLAT_LIB_DIR`` pointed at the
+kit's files) the same flat run misses setup by 0.023 ns at the slow corner
+in func (hold stays at +0.016 ns at the fast corner), so the margin taken covers the platform's revision that sign-off
+reads but not the kit's newer one. This is listed as a weakness.
+
+Worst path of each group in func mode (the other modes differ only where
+shift mode's period applies):
+
+======================== ============ ============ ============ ============
+group                    setup slow   hold slow    setup fast   hold fast
+======================== ============ ============ ============ ============
+SRAM read                +1.891       +3.507       +5.850       +1.160
+SRAM address and data    +4.831       +0.256       +6.715       +0.102
+context bus              +1.572       +0.480       +5.473       +0.102
+track merge              +3.348       +0.483       +6.228       +0.177
+input ports              +1.200       +0.325       +3.097       +0.109
+output ports             +2.750       +0.491       +3.467       +0.127
+scan links               +0.949       +0.301       +2.554       +0.107
+======================== ============ ============ ============ ============
+
+Against top-s5 the SRAM read paths gained 0.45 ns and the address and data
+paths lost 0.22 ns, as the 0.5 ns of extra lead should, and the context
+bus's fast hold went from +0.008 to +0.102 ns.

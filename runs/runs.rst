@@ -181,3 +181,13 @@ corner), and their hold is the worst over the corners.
      - 0
      - 829,408
      - ``tile_route.rst``
+   * - top-r13
+     - tf_top
+     - GDS and ECO, sign-off top-s6 (stopped) and top-s7 (SIGNOFF PASS)
+     - +0.108 (sign-off)
+     - 0.000
+     - +0.081 (fast)
+     - 0
+     - 0 (sign-off)
+     - 715,001
+     - ``top_route.rst``, ``signoff.rst``, ``hierarchy_timing.rst``

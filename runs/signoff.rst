@@ -117,3 +117,54 @@ static IR drop                      0.29%      0.29%
 The kit's extra DRC rules were not run on the top (see top-s3), the decks
 hold the tiles and SRAMs as black boxes, density was not checked, and the
 antenna check cannot judge the tile inputs, whose LEF has no gate area.
+
+Tile-s5, top-s6 and top-s7: both levels from one tree
+-----------------------------------------------------
+
+Tile-s5 is the whole run on tile-r6, which reproduces tile-r5 byte for byte,
+and ends in SIGNOFF PASS with 27 checks as tile-s4 did. Its mutant draw now
+kills 29 of 30 (``excerpts/tf_tile_signoff_s5.txt``).
+
+Top-s6 is the whole run on top-r13 after its first ECO. It was stopped by
+its process id after the checks below, because the layout had lost the
+drivers of its eight ``scan_out`` ports::
+
+    fail undriven: 8 undriven nets and pins not listed under [[allow]] what = "undriven": scan_out[0], ...
+    fail slew/func/typ_1p20V_25C: 156.52 ps (at most 150), u_mbist/start$_DFF_PN0_/CLK; 1 of 5138 pins over
+
+The tree's second move had removed every repeater named ``wire*`` that drove
+nothing but a port, which took the last repeater before each ``scan_out``.
+The move now removes only the repeaters of chains that a pin has left, and
+the ECO joins a driverless ``scan_out`` port to its segment buffer again. A
+register that the tree left on a trunk net with 190 ps of clock slew at the
+slow corner is moved to a leaf in the ECO. Moving all nine registers on
+trunk nets instead broke hold by 0.23 ns on their new leaves' neighbours, so
+only those over 150 ps at the slow corner move.
+
+Top-s7 is the whole run on top-r13 after the ECO of commit 56feaaf and ends
+in SIGNOFF PASS with 30 checks (``excerpts/tf_top_signoff_s7.txt``)::
+
+    SIGNOFF PASS tf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=================================== ========== ==========
+figure                              top-s5     top-s7
+=================================== ========== ==========
+setup WNS, slow (ns)                +0.003     +0.108
+hold WNS, slow / fast (ns)          +0.156 /   +0.167 /
+                                    +0.046     +0.081
+worst clock slew, typical (ps)      139        91
+port skew (ns)                      --         0.444
+DRC markers (main decks)            0          0
+LVS                                 match      match
+power, workload (mW)                186.6      187.2
+static IR drop                      0.29%      0.29%
+placed cells                        33,908     35,181
+mutants, all / control              26/30,     26/30,
+                                    19/20      19/20
+=================================== ========== ==========
+
+The MBIST variant (``power`` and ``ir`` with the ``modes`` run's march
+window) on the same layout is run top-s7-mbist. The kit's extra DRC rules
+were again left out at the top, density was not checked, and sign-off's
+antenna check still cannot judge the tile inputs, which the strict deck
+covers (``make antenna-strict``).

@@ -12,7 +12,8 @@ tracks onto a 128-bit output, and runs the memory BIST.
 
 ![tf_top routed: SRAM rows above, four tiles below](doc/images/tf_top_routed.png)
 
-`tf_top` at the final stage of run top-r12, fill cells in grey: the first
+`tf_top` at the final stage of run top-r12, fill cells in grey (the picture
+was not drawn again for top-r13, whose floorplan and placement are the same): the first
 SRAM row with its centre gap at the north edge, channel A, the second row
 with the road buffer, channel B, and the four tiles. The black strips are
 the blocked 28.8 um gaps between neighbouring macros.
@@ -24,75 +25,99 @@ size, budgets and the implementation), `design_review.rst`,
 
 ## Targets and results
 
-Both levels are signed off. `tf_tile`: run tile-s4, `signoff run
-signoff/tf_tile.toml`, ends in SIGNOFF PASS on the layout of run tile-r5
-with the RTL at commit 4f0873a (`runs/excerpts/tf_tile_signoff_s4.txt`).
-`tf_top`: run top-s5 ends in SIGNOFF PASS, 30 checks, on the layout of run
-top-r12 after its ECO stage (`make top-eco`), built from commit 07ba674 with
-the ECO script of commit 98bc856 (`runs/excerpts/tf_top_signoff_s5.txt`).
-The earlier top runs are in `runs/signoff.rst`. The figures for `tf_top`
-below come from top-s5 unless they say otherwise.
+Both levels were built again from one tree for this release of the layout.
+`tf_tile`: run tile-r6 (commit e888f2d, byte for byte the layout of tile-r5)
+ends in SIGNOFF PASS in sign-off run tile-s5 (`runs/excerpts/tf_tile_signoff_s5.txt`).
+`tf_top`: run top-r13, built at d85f62d with the tile-r6 views, and its ECO
+stage of commit 56feaaf, ends in SIGNOFF PASS with 30 checks in sign-off run top-s7
+(`runs/excerpts/tf_top_signoff_s7.txt`). No flow input of either level
+changed after those commits, apart from comments and the ECO script. The
+RTL is frozen at 4f0873a. Flat timing across both levels (`make
+flat-timing` on tile-s5 and top-s7) meets setup and hold in all three modes at both corners (`runs/excerpts/flat_timing_summary.txt`, `runs/hierarchy_timing.rst`). Earlier runs are in
+`runs/signoff.rst` and `runs/runs.rst`. The `tf_top` figures below come from
+top-s7 unless they say otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns; top +0.003 ns (func and mbist); flat -0.131 ns on 2 endpoints (see Status) | tile-s4, top-s5, flat timing |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast), +0.192 ns (slow); top +0.046 ns (fast), +0.156 ns (slow); flat -0.040 ns at the fast corner on 10 endpoints | tile-s4, top-s5, flat timing |
-| select loop, one cycle | slack >= 0 | +2.767 ns in each of the four tiles (flat, func, slow corner); +5.969 ns at the fast corner | `make flat-timing` on tile-s4 and top-s5 |
-| chi-square at the select stage | <= 6 cycles after the hit register | 6 cycles (plan, Pipeline) | RTL |
-| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, top-s5 |
-| directed duplicate test, bit-exact | passes | passes, RTL, tile netlist and top netlist | bench `duplicate`, tile-s4 and top-s5 gatesim |
-| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s4, top-s5 |
-| outline | 4.5:1 | 6700.32 x 1489.32 um (4.499:1), die_area_um2 9,978,920 | top-s5 |
-| tile utilization at start | 58% | 62.2% at placement, 70.9% routed | tile-r5 |
-| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r12, `check-top-final` |
-| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified (sign-off routing, own layout check) | tile-s4, top-s5 |
-| clock slew, typical corner | 150 ps | top 139 ps | top-s5 |
-| static IR drop | 1% tile, 2% top | tile 0.226%; top 0.29% with the workload | tile-s4, top-s5 |
-| current density | technology LEF limits | tile: worst Metal1 rail at 25% of its limit; top: worst Metal1 pin at 33% | `check-current-tile` on tile-s4, `check-current-top` on top-s5 |
-| power | (figure) | tile 31.6 mW, workload run, typical corner; top 186.6 mW with the workload, the tiles' 31.6 mW each included | tile-s4, top-s5 |
-| size | about 119,000 placed cells | about 186,000: four tiles of 38,163 and the top's 33,908, including buffers and clock tree | tile-s4, top-s5 |
-| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 26 of 30, 19 of 20 | top-s5 |
-| DRC, LVS | clean | tile clean; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s4, top-s5 |
+| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns; top +0.108 ns; flat +0.108 (func and mbist) ns | tile-s5, top-s7, flat timing |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast), +0.192 ns (slow); top +0.081 ns (fast), +0.167 ns (slow); flat +0.046 ns (fast, inside a tile), +0.192 ns (slow); context bus into the tiles +0.102 ns (fast) | tile-s5, top-s7, flat timing |
+| select loop, one cycle | slack >= 0 | +2.956 ns in each of the four tiles (flat, func, slow corner); +6.058 ns at the fast corner | `make flat-timing` on tile-s5 and top-s7 |
+| chi-square at the select stage | <= 6 cycles after the hit register | 6 clock edges, asserted in every tile over 73,643 combinations; a copy with one more stage fails | `make check-chi2-latency-selftest` |
+| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, top-s7 |
+| directed duplicate test, bit-exact | passes | passes, RTL, tile netlist and top netlist | bench `duplicate`, tile-s5 and top-s7 gatesim |
+| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s5, top-s7 |
+| outline | 4.5:1, die_area_um2 at most 9,979,000 | 6700.32 x 1489.32 um (4.499:1), 9,978,920 um2 | top-s7 |
+| tile utilization at start | 58% | 58.5% at the start of placement, 62.2% after global placement, 70.9% routed | tile-r6, `check-floorplan` |
+| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r13, `check-top-final` |
+| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified (sign-off routing, own layout check) | tile-s5, top-s7 |
+| clock slew, typical corner | 150 ps | top 91 ps | top-s7 |
+| static IR drop | 1% tile, 2% top, 3% per rail combined | tile 0.226%; top 0.29% with the workload; top at the tile pins plus the tile's own 0.397% (VDD) and 0.515% (VSS) | tile-s5, top-s7, `check-current-top` |
+| current density | technology LEF limits | tile: worst Metal1 pin 25.1%, Metal5 straps fed from one end 62.6%; top: worst Metal1 pin 35.5%, TopMetal2 straps fed from one end 39.5% of the LEF limits | `check-current-tile`, `check-current-top` |
+| power | (figure) | tile 31.6 mW with the workload, typical corner; top 187.2 mW with the workload (tiles included), 229.1 mW with MBIST | tile-s5, top-s7, top-s7-mbist |
+| size | about 119,000 placed cells | about 188,000: four tiles of 38,163 and the top's 35,181, including buffers and the clock tree | tile-s5, top-s7 |
+| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | top-s7, tile-s5 |
+| antennas | kit's rules | sign-off antenna check passes at both levels; the kit's stricter deck finds the tile clean (worst 197.8 against 200) and one top net over the limit (tile input `ctx_data[19]` of `g_tile[3]`, ratio 657 against 200), against 267 on top-r12 | tile-r6, top-r13, `make antenna-strict` |
+| DRC, LVS | clean | tile clean; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s5, top-s7 |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at `TILES` = 4,
 the bench with eleven runs that pass bit-exact on RTL and on both levels'
 netlists, constraints for every mode of both levels, scan chains stitched
-at both levels, and both levels signed off. The RTL is frozen at commit
-4f0873a (plan, RTL freeze). The project's own checks pass on the signed-off
-top (`runs/excerpts/tf_top_own_checks.txt`): scan shift through all eight
-chains, the four-state reset simulation, current density, the final layout
-check (22 of 22) and the `scan_in` false-path proof.
+at both levels, both levels built from one tree and signed off as above, and
+the project's own checks on those layouts (`runs/excerpts/tf_top_own_checks.txt`).
+The SRAM clock now leads by 1.2 ns, which leaves 12 hold buffers on SRAM
+pins against 1,008 on top-r12, and flat timing reads the Liberty revision
+that sign-off reads, which was the whole of the 1.3% it read longer
+(`runs/hierarchy_timing.rst`). The hand-off targets (`make handoff`,
+`make handoff-check`), the integration notes and the reports across the
+hierarchy (`make reports`, `runs/reports.rst`) have landed.
 
-Open, and listed in `signoff/pending` as a project row:
+Open:
 
-- Flat timing across the hierarchy (`make flat-timing`, top-s5 and tile-s4)
-  misses setup by 0.131 ns on two top-only paths from the road buffer head
-  to an SRAM address register, which sign-off reads at +0.037 ns. Flat
-  timing reads every delay of that path about 1.3% longer than sign-off, for
-  a reason not yet found. It also misses hold by 0.040 ns at the fast
-  corner on ten context bus bits from the dispatch into a tile, where it
-  sees the tile's own clock tree, which the tile's timing view leaves out.
+- The kit's stricter antenna deck (`make antenna-strict`) finds one net of
+  top-r13 over its limit: the top net into `ctx_data[19]` of `g_tile[3]`,
+  ratio 657 on Metal3 against 200, at the tile's hold buffer behind the pin
+  (`runs/excerpts/antenna_strict_tf_top.txt`). The diodes at the tile edge
+  mended the other 266 such nets of top-r12. It is listed in
+  `signoff/pending` and was not repaired.
+- With the kit's later Liberty revision (0.1.4, about 1.3% slower than the
+  platform's 0.1.3 that the flow and sign-off read) flat timing misses setup
+  by 0.023 ns at the slow corner in func, from `u_cfg/tile_enable[2]` to an
+  SRAM address register (`runs/hierarchy_timing.rst`).
+- Release 1.0 (a `make signoff` and `signoff run --release` from a clean
+  checkout) was not run. The hand-off views in `handoff/` were not written
+  for top-r13, and `signoff/tf_top.toml` names no `[[rebuilt]]` views yet.
 
 Not checked or weak:
 
 - The top's DRC leaves out the kit's extra rules, as a release of a design
   over 10,000 cells does (`signoff/tf_top.toml`), because two of their decks
-  ran over five hours on the top GDS. The tile ran them in full.
-- Density was not checked at either level, and the antenna check cannot
-  judge the tile inputs at the top, since the tile's LEF has no gate area.
-  The kit's stricter antenna deck was not run.
-- The size is about 186,000 placed cells, against the customer's estimate of
+  ran over five hours on the top GDS. The tile ran them in full. Density was
+  not checked at either level.
+- The tile's timing views cannot carry the 5% derate on the tile's own tree
+  or the clock and data slews at its pins, so they read up to 0.077 ns more
+  hold and 0.374 ns more setup at a tile pin than flat timing
+  (`runs/view_compare.rst`). The top's 0.1 ns hold margin covers the hold
+  part, and flat timing is the bar.
+- The top's hand-off views part from flat timing by up to 103 ps on the scan
+  and `rst_n` inputs, through the tile views' slew-blind checks
+  (`runs/excerpts/handoff_views.txt`). Road, track and BIST ports agree
+  within 7.1 ps. Those figures are from top-s5; the views were not written
+  again for top-r13.
+- Fed only at the ends of its TopMetal2 straps, the top's grid would drop
+  about 2.9% (an estimate on top-s5 in the integration notes); sign-off feeds
+  the straps along their length. The chip must join the straps along their
+  length.
+- The integration notes (`doc/integration.rst`) still give the figures of
+  top-s5 and tile-s4 with those run names; they were not refreshed for
+  top-r13.
+- The size is about 188,000 placed cells, against the customer's estimate of
   119,000: four tiles is the fewest that the plan's size analysis allows
   (plan, Size).
-- The tile's current check sees no current on its Metal5 straps, since the
-  `ir` check feeds the tile over their pin shapes, and the top's TopMetal2
-  likewise, so those layers are not really judged.
 - The flow's wire values at the top are fitted to sign-off's extraction of
-  an earlier layout (top-r10). The capacitance fit is within -16% and +18%
-  on four nets in five, the resistance fit much looser (plan, Parasitics and
-  the ECO).
+  an earlier layout (top-r10). The resistance fit is loose (plan, Parasitics
+  and the ECO).
 
 ## Layout of the repository
 
