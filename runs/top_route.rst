@@ -171,9 +171,11 @@ ends in SIGNOFF PASS.
 Top-r13: leads from both corners, a second move, tile edge diodes
 -----------------------------------------------------------------
 
-Top-r13 is the top built again, with tile-r6, from commit d85f62d, whose
-flow inputs are those of the later commits but for one comment in
-``flow/tf_top/config.mk``. Synthesis, floorplan and placement are those of
+Top-r13 is the top built again, with tile-r6, from commit d85f62d. Its ECO
+stage is that of commit 56feaaf. The clock script was corrected later
+(commit 68eec94, record ``signoff.rst``), so a build of the current tree
+differs from top-r13 in the repeaters before the ``scan_out`` ports, which
+top-r13's ECO restores. Synthesis, floorplan and placement are those of
 top-r12 (28,986 cells at placement). Four things changed, each from a
 finding on top-r12 (design review, rows 31 to 33):
 

@@ -25,15 +25,20 @@ size, budgets and the implementation), `design_review.rst`,
 
 ## Targets and results
 
-Both levels were built again from one tree for this release of the layout.
-`tf_tile`: run tile-r6 (commit e888f2d, byte for byte the layout of tile-r5)
-ends in SIGNOFF PASS in sign-off run tile-s5 (`runs/excerpts/tf_tile_signoff_s5.txt`).
-`tf_top`: run top-r13, built at d85f62d with the tile-r6 views, and its ECO
-stage of commit 56feaaf, ends in SIGNOFF PASS with 30 checks in sign-off run top-s7
-(`runs/excerpts/tf_top_signoff_s7.txt`). No flow input of either level
-changed after those commits, apart from comments and the ECO script. The
-RTL is frozen at 4f0873a. Flat timing across both levels (`make
-flat-timing` on tile-s5 and top-s7) meets setup and hold in all three modes at both corners (`runs/excerpts/flat_timing_summary.txt`, `runs/hierarchy_timing.rst`). Earlier runs are in
+Both levels were built again for these figures. `tf_tile`: run tile-r6
+(commit e888f2d, byte for byte the layout of tile-r5) ends in SIGNOFF PASS
+in sign-off run tile-s5 (`runs/excerpts/tf_tile_signoff_s5.txt`). `tf_top`:
+run top-r13, built at d85f62d with the tile-r6 views (no tile input differs
+between the two commits), and its ECO stage of commit 56feaaf, ends in
+SIGNOFF PASS with 30 checks in sign-off run top-s7
+(`runs/excerpts/tf_top_signoff_s7.txt`). After top-r13 was built, the
+top's clock script was corrected (commit 68eec94), because its second move
+had removed the repeaters before the eight `scan_out` ports; the ECO joins
+those ports to their drivers again. A build of the current tree has not
+been run. The RTL is frozen at 4f0873a. Flat timing across both levels
+(`make flat-timing` on tile-s5 and top-s7) meets setup and hold in all three
+modes at both corners (`runs/excerpts/flat_timing_summary.txt`,
+`runs/hierarchy_timing.rst`). Earlier runs are in
 `runs/signoff.rst` and `runs/runs.rst`. The `tf_top` figures below come from
 top-s7 unless they say otherwise.
 
@@ -64,7 +69,7 @@ top-s7 unless they say otherwise.
 Closed: the specification, the reference model, the RTL at `TILES` = 4,
 the bench with eleven runs that pass bit-exact on RTL and on both levels'
 netlists, constraints for every mode of both levels, scan chains stitched
-at both levels, both levels built from one tree and signed off as above, and
+at both levels, both levels built again and signed off as above, and
 the project's own checks on those layouts (`runs/excerpts/tf_top_own_checks.txt`).
 The SRAM clock now leads by 1.2 ns, which leaves 12 hold buffers on SRAM
 pins against 1,008 on top-r12, and flat timing reads the Liberty revision
