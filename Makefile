@@ -63,6 +63,10 @@ tile-final:
 # driving cells, since write_timing_model would add the clock port's driver
 # to every arc. Each corner is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output times.
+# The flow's abstract has no antenna values, so the top could not judge a
+# net that crosses the tile's edge: each signal pin gets the gate and
+# diffusion areas of the cells on its net in the tile's layout, and the
+# top's antenna repair and sign-off then count them.
 TILE_ABSTRACT_STAGE ?= 6_final
 
 tile-abstract:
@@ -74,6 +78,11 @@ tile-abstract:
 	for corner in fast typ slow; do \
 	  $(TILE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract || exit 1; \
 	done
+	mv $(TILE_RESULTS)/tf_tile.lef $(TILE_RESULTS)/tf_tile_abstract.lef
+	openroad -python -no_splash $(PROJECT_DIR)/scripts/handoff/antenna.py $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb \
+	  $(TILE_RESULTS)/tf_tile_abstract.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+	  $(TILE_RESULTS)/tf_tile.lef > $(TILE_WORK)/logs/antenna_areas.log 2>&1 || { cat $(TILE_WORK)/logs/antenna_areas.log; exit 1; }
+	tail -n 1 $(TILE_WORK)/logs/antenna_areas.log
 	ls -l $(TILE_RESULTS)/tf_tile.lef $(TILE_RESULTS)/tf_tile_*.lib
 
 clean-tile:

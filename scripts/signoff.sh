@@ -1,42 +1,86 @@
 #!/usr/bin/env bash
-# Full build of both levels to GDS, the sign-off command on each, and the project's own checks.
+# Full build of both levels to GDS, the sign-off command on each, the
+# hand-off views and the project's own checks.
+#
+# The flows run at a pinned thread count (FLOW_JOBS, 12), since detailed
+# routing and the repairs give the same layout again only at the same count.
+# Work that does not feed the next build step runs beside it in a lane of its
+# own: the tile's sign-off beside the top's build, and the strict antenna
+# deck beside the other own checks. A lane's steps are reported when the
+# lane ends.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-jobs=${SIGNOFF_JOBS:-8}
+flow_jobs=${FLOW_JOBS:-12}
+jobs=${SIGNOFF_JOBS:-12}
+side_jobs=${SIGNOFF_SIDE_JOBS:-3}
 mkdir -p build/checks
+rm -f build/checks/*.status
 passed=0
 failed=0
 failures=()
 
-step() {
+# One step: its output goes to build/checks/NAME.log, its result to
+# build/checks/NAME.status.
+run_step() {
   local name=$1
   shift
   local log=build/checks/$name.log
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $((SECONDS - start))" >"build/checks/$name.status"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $((SECONDS - start))" >"build/checks/$name.status"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 15 "$log"
   fi
 }
 
+step() {
+  run_step "$@"
+  count "$1"
+}
+
+# A step that never wrote its status (a lane that died) counts as failed.
+count() {
+  local status=build/checks/$1.status
+  if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+  fi
+}
+
 # BUILD
-step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$jobs
-step tile_views make tile-abstract NUM_CORES=$jobs
-step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$jobs
-step top_eco make top-eco NUM_CORES=$jobs
+step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$flow_jobs
+step tile_views make tile-abstract NUM_CORES=$flow_jobs
+
+# The tile's sign-off runs beside the top's build.
+( run_step tile_signoff signoff run signoff/tf_tile.toml -j "$side_jobs" --record ) &
+tile_lane=$!
+step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$flow_jobs
+step top_eco make top-eco NUM_CORES=$flow_jobs
+wait "$tile_lane"
+count tile_signoff
 
 # SIGN-OFF
-step tile_signoff signoff run signoff/tf_tile.toml -j "$jobs" --record
 step top_signoff signoff run signoff/tf_top.toml -j "$jobs" --record
 
+# HAND-OFF VIEWS, from the databases that both runs judged
+step handoff make handoff HANDOFF_RUN="make signoff"
+
 # OWN CHECKS
+# The strict antenna deck takes half an hour on the top; its runs share one
+# copy of the deck, so they go one after another.
+(
+  run_step antenna_strict_selftest make antenna-strict-selftest
+  run_step antenna_strict_tile make antenna-strict LEVEL=tf_tile
+  run_step antenna_strict_top make antenna-strict LEVEL=tf_top
+) &
+antenna_lane=$!
 step scan_tile make check-scan-tile
 step scan_top make check-scan-top
 step scan_in_false make check-scan-in-false
@@ -47,11 +91,13 @@ step layout_tile make check-tile-final
 step layout_top make check-top-final
 step flat_timing make flat-timing
 step view_compare make view-compare
-step antenna_strict_selftest make antenna-strict-selftest
-step antenna_strict_tile make antenna-strict LEVEL=tf_tile
-step antenna_strict_top make antenna-strict LEVEL=tf_top
+step handoff_check make handoff-check
 step chi2_latency make check-chi2-latency-selftest
 step reports make reports
+wait "$antenna_lane"
+count antenna_strict_selftest
+count antenna_strict_tile
+count antenna_strict_top
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
