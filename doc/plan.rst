@@ -471,14 +471,31 @@ keep-outs.
 Antennas at the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's abstract carries no gate or diffusion areas, so neither the
-top's repair nor sign-off's antenna check can see the tile's gates on a net
-that enters it, or its driver on a net that leaves it. Before the first
-global route the top places an ``sg13g2_antennanp`` diode just outside each
-tile input pin and beside each top gate that a tile output drives
-(``flow/tf_top/tile_antennas.tcl``), 2,150 diodes on top-r12's tree. The
-kit's stricter antenna deck, which counts no driver that only a higher metal
-joins, is run on the final GDS of both levels (``make antenna-strict``).
+The flow's abstract of the tile carries no gate or diffusion areas, so
+neither the top's repair nor sign-off's antenna check could see the tile's
+gates on a net that enters it, or its driver on a net that leaves it. Both
+sides of the edge are now covered:
+
+- Before the first global route the top places an ``sg13g2_antennanp``
+  diode just outside each tile input pin and beside each top gate that a
+  tile output drives (``flow/tf_top/tile_antennas.tcl``), 2,150 diodes on
+  top-r12's tree.
+- ``make tile-abstract`` gives each signal pin of the tile's LEF the gate
+  and diffusion areas of the cells on its net in the tile's layout
+  (``scripts/handoff/antenna.py``, the script that annotates the top's
+  hand-off LEF). The top's repair at global route and in the ECO stage, and
+  sign-off's antenna check, then count the tile's gates. The diodes beside
+  the pins stay, since the repair only sees a net once it is routed.
+
+The diodes alone left one net of top-r13 over the limit of the kit's
+stricter deck, which counts no driver that only a higher metal joins: the
+router had joined the diode beside ``ctx_data[19]`` of ``g_tile[3]`` only
+through Metal4, so the Metal3 wire reached the tile's gate unprotected
+(ratio 657 against 200). ``check_antennas`` on that database, with the
+annotated tile LEF's areas set on the tile's pins, reports the same net
+(cumulative ratio 791 at Metal3) and two more that the strict deck passes,
+so the top's repair now sees such nets. The strict deck is run on the final
+GDS of both levels (``make antenna-strict``).
 
 Parasitics and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -94,13 +94,13 @@ $(HANDOFF_WORK)/tile/tf_tile_%.lib: $(HANDOFF_WORK)/tf_tile_abstract.sdc
 	  HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl)
 
 # One session for each corner, because with several corners loaded every
-# view gets the slow clock-to-output times.
+# view gets the slow clock-to-output times. The top's view is written from
+# the flat design of both levels' sign-off netlists and SPEFs; the tile's
+# views, written above, serve the check's third run (tiles as views).
 $(HANDOFF_WORK)/liberty_%.done: $(HANDOFF_WORK)/tf_top_abstract.sdc $(HANDOFF_TILE_LIBS)/tf_tile_%.lib
 	$(call handoff_session,$(HANDOFF_WORK)/logs/liberty_$*.log,HANDOFF_DESIGN=tf_top HANDOFF_CORNER=$* \
-	  HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SDC=$< \
-	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/tf_top/parasitics/$(call handoff_name,$*).spef \
-	  HANDOFF_TILE_LIB=$(HANDOFF_TILE_LIBS)/tf_tile_$*.lib \
-	  HANDOFF_OUTPUT=$(HANDOFF_DIR)/tf_top_$(call handoff_name,$*).lib $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/liberty.tcl)
+	  HANDOFF_FLAT_DIR=$(HANDOFF_SIGNOFF) HANDOFF_SDC=$< \
+	  HANDOFF_OUTPUT=$(HANDOFF_DIR)/tf_top_$(call handoff_name,$*).lib $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/liberty.tcl)
 	touch $@
 
 # SDC

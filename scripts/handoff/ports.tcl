@@ -33,52 +33,10 @@ if {$view eq ""} {
   set handoff_step "ports $corner flat"
   set signoff_dir [setting HANDOFF_SIGNOFF_DIR]
   set tile_lib [expr {[info exists ::env(HANDOFF_TILE_LIB)] ? $::env(HANDOFF_TILE_LIB) : ""}]
-  set tile_netlist $signoff_dir/tf_tile/layout/final.v
-  set top_netlist $signoff_dir/tf_top/layout/final.v
-  set tile_spef $signoff_dir/tf_tile/parasitics/$corner_name.spef
-  set top_spef $signoff_dir/tf_top/parasitics/$corner_name.spef
-  set libraries [cell_libraries $corner]
-  if {$tile_lib eq ""} {
-    require_files [concat $libraries [list $tile_netlist $top_netlist $tile_spef $top_spef]]
-  } else {
+  if {$tile_lib ne ""} {
     set handoff_step "ports $corner tiles as views"
-    lappend libraries $tile_lib
-    require_files [concat $libraries [list $top_netlist $top_spef]]
   }
-
-  foreach library $libraries {
-    read_liberty $library
-  }
-  if {$tile_lib eq ""} {
-    strict "netlists" {
-      read_verilog $tile_netlist
-    }
-  }
-  strict "netlists" {
-    read_verilog $top_netlist
-    link_design tf_top
-  }
-  set unlinked {}
-  foreach instance [get_cells -hierarchical *] {
-    if {[$instance is_leaf] && [$instance liberty_cell] eq "NULL"} {
-      lappend unlinked [get_full_name $instance]
-    }
-  }
-  if {[llength $unlinked]} {
-    fail "[llength $unlinked] instances have no cell, the first: [lindex $unlinked 0]"
-  }
-  set tiles [lsort -dictionary [lmap tile [get_cells -hierarchical -filter "ref_name == tf_tile"] {get_full_name $tile}]]
-  if {[llength $tiles] != 4} {
-    fail "found [llength $tiles] tf_tile instances, expected 4"
-  }
-
-  read_spef_file $top_spef
-  if {$tile_lib eq ""} {
-    foreach tile $tiles {
-      read_spef_file $tile_spef -path $tile
-    }
-  }
-  check_annotation
+  link_flat $corner $signoff_dir $tile_lib
 }
 
 # PORT CONSTRAINTS
