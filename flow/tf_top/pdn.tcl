@@ -11,10 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Cell rails reach TopMetal1 through stacked vias, which leaves Metal2 to
 # Metal5 to the signals. The TopMetal2 straps are the block's supply pins.
+# The chip can join them only at their west and east ends, since the
+# abstract obstructs TopMetal2 between them, so each 6.7 mm strap carries
+# its share of the current lengthwise: at 2.2 um the drop fed from the ends
+# was about ten times the 0.29% fed along the straps (integration notes,
+# Supply). At 16 um (21.8 um apart, centres unchanged) a strap has 0.14 of
+# that resistance; TopMetal2 carries no signals.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid top -layer TopMetal2 -width 16.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
