@@ -269,3 +269,37 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
        utilization to the bound derived in the plan. Each changed check
        has a case that fails it.
      - ``check-floorplan`` and its self-tests
+   * - 35
+     - Sign-off fed the top's supply along the whole length of its
+       TopMetal2 straps, where the chip can join them only at their ends,
+       since the abstract obstructs TopMetal2 between them. Fed at the ends
+       of the 2.2 um straps, the top's drop on top-r13 reads 2.91% (VDD)
+       and 2.74% (VSS) against its 2% share.
+     - high
+     - TopMetal2 straps of 16 um with their centres unchanged, and
+       sign-off's ``power.sources`` at the west and east ends of every
+       strap. The same layout with its straps widened in a copy of the
+       database, fed at the ends, read 0.81%.
+     - ``signoff run --only power,ir`` with the end feeds on top-r13 and
+       on its widened copy; the release build's ``ir`` check
+   * - 36
+     - The tile's abstract LEF has no antenna areas, so the top's repair
+       could not see a tile gate behind a long top wire. The diodes beside
+       the tile pins left one net of top-r13 at ratio 657 in the kit's
+       stricter deck, where the router had joined the diode through Metal4
+       only.
+     - medium
+     - ``make tile-abstract`` writes each signal pin's gate and diffusion
+       areas into the tile's LEF from its layout. ``check_antennas`` with
+       those areas finds that net on top-r13, so the top's repair at
+       global route and in the ECO sees such nets.
+     - ``make antenna-strict`` on the release build
+   * - 37
+     - The top's hand-off Liberty views were written from the top with the
+       tiles' own views and parted from flat timing by up to 103 ps at the
+       scan and ``rst_n`` inputs.
+     - medium
+     - The views are written from the flat design of both levels'
+       sign-off netlists and SPEFs. On top-s7 every port time is within
+       6.3 ps of flat timing at the three corners.
+     - ``make handoff-check``
