@@ -28,6 +28,7 @@ step() {
 step model python3 model/test_model.py
 step cases make -s check-cases
 step chi2_latency make -s check-chi2-latency-selftest
+step integration_figures_selftest make -s integration-figures-selftest
 step function signoff run signoff/tf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_function
 step tile_gpl make -s tile-gpl
 step tile_floorplan make -s check-floorplan

@@ -30,3 +30,34 @@ pin-map-selftest:
 	  cat $$log; \
 	done
 	@echo "pin-map-selftest: both bad abstracts were refused"
+
+# FIGURES
+# The figures that the notes quote, each with its source in the build. A
+# figure that cannot be read is listed as MISSING and the target fails.
+INTEGRATION_BUILD ?= $(BUILD_DIR)
+INTEGRATION_FIGURES_ARGS ?=
+INTEGRATION_FIGURES = python3 $(PROJECT_DIR)/scripts/integration_figures.py
+INTEGRATION_FIGURES_SELFTEST_DIR ?= $(BUILD_DIR)/checks/integration_figures_selftest
+
+.PHONY: integration-figures integration-figures-selftest
+
+integration-figures:
+	$(INTEGRATION_FIGURES) --build $(INTEGRATION_BUILD) $(INTEGRATION_FIGURES_ARGS)
+
+# An empty build and a sign-off report that is not JSON must both fail, and
+# name the missing figures.
+integration-figures-selftest:
+	rm -rf $(INTEGRATION_FIGURES_SELFTEST_DIR)
+	mkdir -p $(INTEGRATION_FIGURES_SELFTEST_DIR)/empty $(INTEGRATION_FIGURES_SELFTEST_DIR)/broken/signoff/tf_top
+	echo '{"verdict": "PASS", "figures":' > $(INTEGRATION_FIGURES_SELFTEST_DIR)/broken/signoff/tf_top/report.json
+	@for case in empty:'MISSING die: no file' broken:'MISSING die: .* is not JSON'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  log=$(INTEGRATION_FIGURES_SELFTEST_DIR)/$$name.log; \
+	  if $(INTEGRATION_FIGURES) --build $(INTEGRATION_FIGURES_SELFTEST_DIR)/$$name > $$log 2>&1; then \
+	    cat $$log; echo "integration-figures-selftest: the $$name build passed"; exit 1; \
+	  fi; \
+	  grep -q "^$$reason" $$log || \
+	    { cat $$log; echo "integration-figures-selftest: the $$name build failed for another reason"; exit 1; }; \
+	  grep -m 1 "^$$reason" $$log; tail -n 1 $$log; \
+	done
+	@echo "integration-figures-selftest: the empty and the broken build were refused"
