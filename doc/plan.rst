@@ -468,6 +468,39 @@ n-well 1.79 um from the macro's, against the 1.8 um of rule NW.b1, which
 gave 1,040 markers in run top-s3. The check holds the rows to the same
 keep-outs.
 
+Power grid
+~~~~~~~~~~
+
+The top's supply pins are its TopMetal2 straps, which run east-west over
+the whole core width (6,690.72 um): 19 of VDD and 20 of VSS, 75.6 um apart
+for each net and alternating. The abstract obstructs TopMetal2 between
+them, so the chip joins each strap only at its west and east ends, and a
+strap carries its share of the current along its length. Fed at both ends
+with the current drawn evenly, a strap's worst drop is a quarter of its
+current times a quarter of its resistance, I R / 8. TopMetal2 has
+0.0145 ohm a square in the technology LEF.
+
+==================================== ========== ==========
+figure                               2.2 um     16 um
+==================================== ========== ==========
+strap resistance, end to end         44.1 ohm   6.06 ohm
+I R / 8, VDD, workload (8.2 mA)      45 mV      6.2 mV
+I R / 8, VDD, MBIST (10.0 mA)        55 mV      7.6 mV
+same, in % of 1.2 V (workload)       3.8%       0.52%
+==================================== ========== ==========
+
+The currents are from top-s7 and top-s7-mbist, shared evenly over the
+straps. The TopMetal1 stripes below share part of the lengthwise current,
+so sign-off read less than the estimate: 2.91% on VDD and 2.74% on VSS for
+top-r13's 2.2 um straps fed at their ends, against the top's 2% share, and
+0.81% on a copy of the same layout with 16 um straps. TopMetal2 carries no
+signals. 16 um straps leave 21.8 um between neighbours, against the 5 um
+that the kit asks between wide TopMetal2 lines (TM2.bR), and stay under the
+30 um above which it wants slits (Slt.c.TM2).
+Sign-off feeds each strap at three points across each end
+(``power.sources`` in the top's sign-off configuration, written by
+``scripts/power_sources.py``).
+
 Antennas at the tile edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
