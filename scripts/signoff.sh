@@ -20,11 +20,26 @@ passed=0
 failed=0
 failures=()
 
+# SIGNOFF_FROM=STEP starts at that step, after a change that leaves the
+# earlier steps' results standing (an ECO script, say). The steps before it
+# are listed as skipped and are neither passed nor failed.
+from=${SIGNOFF_FROM:-}
+started=$([ -z "$from" ] && echo 1 || echo 0)
+skipped=()
+
 # One step: its output goes to build/checks/NAME.log, its result to
 # build/checks/NAME.status.
 run_step() {
   local name=$1
   shift
+  if [ "$name" = "$from" ]; then
+    started=1
+  fi
+  if [ "$started" = 0 ]; then
+    echo "SKIPPED" >"build/checks/$name.status"
+    echo "SKIP $name (before $from)"
+    return
+  fi
   local log=build/checks/$name.log
   local start=$SECONDS
   echo "=== $name: $*"
@@ -46,7 +61,9 @@ step() {
 # A step that never wrote its status (a lane that died) counts as failed.
 count() {
   local status=build/checks/$1.status
-  if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = PASS ]; then
+  if [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = SKIPPED ]; then
+    skipped+=("$1")
+  elif [ -f "$status" ] && [ "$(cut -d' ' -f1 "$status")" = PASS ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -102,5 +119,12 @@ count antenna_strict_top
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "signoff: $passed passed, $failed failed"
+if [ ${#skipped[@]} -gt 0 ]; then
+  echo "skipped steps (SIGNOFF_FROM=$from): ${skipped[*]}"
+fi
+if [ "$started" = 0 ]; then
+  echo "signoff: no step is named $from"
+  failed=$((failed + 1))
+fi
+echo "signoff: $passed passed, $failed failed, ${#skipped[@]} skipped"
 [ "$failed" -eq 0 ]
