@@ -292,7 +292,8 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - ``make tile-abstract`` writes each signal pin's gate and diffusion
        areas into the tile's LEF from its layout. ``check_antennas`` with
        those areas finds that net on top-r13, so the top's repair at
-       global route and in the ECO sees such nets.
+       global route and in the ECO sees such nets. A gate that the diode
+       rounds leave over the limit gets a buffer in front of it.
      - ``make antenna-strict`` on the release build
    * - 37
      - The top's hand-off Liberty views were written from the top with the

@@ -530,6 +530,16 @@ annotated tile LEF's areas set on the tile's pins, reports the same net
 so the top's repair now sees such nets. The strict deck is run on the final
 GDS of both levels (``make antenna-strict``).
 
+The router can still join every diode of a net above the layer that breaks
+the rule. On top-r14 the ECO's five diode rounds left one top net over the
+limit, a 427 um Metal2 run into ``u_dispatch/ctx_data[18]``, whose ten
+diodes had all been joined from Metal3 (ratio 341, the only failure of
+sign-off run top-s8). A gate still over the limit after the diode rounds now
+gets an ``sg13g2_buf_8`` in front of it (``flow/tf_top/antenna_buffers.tcl``):
+the long wire ends at the buffer's input, whose gate area is over three
+times a flop input's, and the buffer drives the old gate by a short wire.
+That path had 4 ns of setup slack.
+
 Parasitics and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
