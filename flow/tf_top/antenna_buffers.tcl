@@ -59,7 +59,8 @@ if {[llength $gates]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_antenna.rpt
   eco_detailed_route
   set round 0
   while {[check_antennas] && $round < 2} {

@@ -12,7 +12,7 @@ NAMED_KINDS = [
     ("clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_.*|eco_clkbuf_\d+"),
     ("port buffers", r"(input|output)\d+"),
     ("scan port buffers", r"scan_(in|out)_\d+_(buffer|segment)"),
-    ("repair buffers", r"(place|wire|max_length|max_cap|load_slew|fanout)\d+"),
+    ("repair buffers", r"(place|wire|max_length|max_cap|load_slew|fanout)\d+|eco_antenna_buf_\d+"),
     ("timing repair", r"(rebuffer|split|clone)\d+"),
 ]
 KINDS = ["synthesized logic", "synthesized buffers", "tie cells"] + \
