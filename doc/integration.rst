@@ -19,14 +19,17 @@ generated again.
 ======================================== =========================== ==============================================
 figures                                  run                         source
 ======================================== =========================== ==============================================
-pin map                                  top-r12 after its ECO       ``make pin-map`` on the abstract LEF
-supply, port timing, top's clock tree    top-s5 on top-r12 ECO       ``build/signoff/tf_top``
-tile's clock tree and drop               tile-s4 on tile-r5          ``build/signoff/tf_tile``
-insertion delay to every register        top-s5 and tile-s4          ``make report-clock-tree``
-drop with the supply at the strap ends   top-s5                      estimate, see Supply
-scan chains                              top-s5 netlist              ``make check-scan-top``
-BIST cycle count                         top-s5 bench and gatesim    run ``test=modes``
+pin map                                  top-r14 after its ECO       ``make pin-map`` on ``handoff/tf_top.lef``
+supply, port timing, top's clock tree    top-s9 on top-r14 ECO       ``build/signoff/tf_top``
+MBIST power and drop                     top-s9-mbist                ``build/signoff/tf_top-mbist``
+tile's clock tree and drop               tile-s6 on tile-r7          ``build/signoff/tf_tile``
+insertion delay to every register        top-s9 and tile-s6          ``make report-clock-tree``
+scan chains                              top-s9 netlist              ``make check-scan-top``
+BIST cycle count                         top-s9 bench and gatesim    run ``test=modes``
 ======================================== =========================== ==============================================
+
+``make integration-figures`` prints every figure of these notes from a
+build, each with the file that it was read from.
 
 Pins
 ----
@@ -49,8 +52,8 @@ All signal pins are on three edges and on Metal2, Metal3 or Metal4, each a
 The abstract obstructs Metal1 to TopMetal2 over the block, so chip wires do
 not cross it. The map below is generated from the abstract LEF by
 ``scripts/pin_map.py`` (``make pin-map``, input ``PIN_MAP_LEF``, by default
-``handoff/tf_top.lef``). The committed copy was made from the abstract of
-top-r12 after its ECO.
+``handoff/tf_top.lef``). The committed copy was made from the hand-off
+abstract of top-r14 after its ECO.
 
 .. include:: generated/tf_top_pins.rst
 
@@ -58,7 +61,7 @@ Supply
 ------
 
 VDD and VSS enter on TopMetal2 straps that run east-west over the whole core
-width, from x = 4.8 to 6695.52 um: 19 of VDD and 20 of VSS, 2.2 um wide, at
+width, from x = 4.8 to 6695.52 um: 19 of VDD and 20 of VSS, 16 um wide, at
 75.6 um for each net, the two nets alternating 37.8 um apart. Below them
 TopMetal1 stripes run north-south at the same pitch and reach the Metal1 cell
 rails through stacked vias, Metal5 stripes cross the SRAMs' Metal4 supply
@@ -68,7 +71,8 @@ pins, and TopMetal1 crosses the tiles' Metal5 straps. The SRAM array supply
 TopMetal2 is the kit's top metal, and the abstract obstructs TopMetal1 and
 TopMetal2 between the straps. The chip's grid can therefore join the straps
 only at their ends, across the 4.8 um margins at the west and east edges. It
-must join every strap of both nets at both ends.
+must join every strap of both nets at both ends. The block's sign-off feeds
+the supply exactly there, at three points across each end of each strap.
 
 Current
 ~~~~~~~
@@ -79,20 +83,21 @@ The current is the static one of the power analysis at the typical corner
 ============================= ========== ============ =========================
 workload                      power (mW) current (mA)  run
 ============================= ========== ============ =========================
-bench ``test=workload``       186.6      155.5        top-s5
-MBIST march test              100.9      84.1         top-mbist on top-r9
+bench ``test=workload``       187.2      156.0        top-s9
+MBIST march test              229.1      190.9        top-s9-mbist
 ============================= ========== ============ =========================
 
-Of the workload's 186.6 mW, the four tiles take 31.6 mW each (tile-s4) and
-the thirteen SRAMs and the top's logic the rest. The MBIST figure is from an
-earlier layout with the tiles' share estimated from their views. Power and
-current at the slow and fast corners, and peak and dynamic current, were not
-analysed.
+Of the workload's 187.2 mW, the four tiles take 31.6 mW each (tile-s6) and
+the thirteen SRAMs and the top's logic the rest. Sign-off counts each tile in
+the MBIST run at the 31.6 mW of the tile's own workload run, though the
+tiles take no roads in mbist, so the MBIST figure overstates their share. Power and current at the slow and fast corners, and
+peak and dynamic current, were not analysed.
 
-With the current shared evenly, a VDD strap carries 8.2 mA and a VSS strap
-7.8 mA, against 35.2 mA for a 2.2 um TopMetal2 wire (16 mA/um, the
-technology LEF's DC limit as read by ``check-current-top``). The share of
-each strap depends on how the chip feeds the ends, and was not measured.
+With the current shared evenly, a VDD strap carries 8.2 mA (10.0 mA in the
+MBIST run) and a VSS strap 7.8 mA (9.5 mA), against 256 mA for a 16 um
+TopMetal2 wire (16 mA/um, the technology LEF's DC limit). A strap that
+carried its band's whole current from one end would draw 13.9 mA, 5.4% of
+the limit (``check-current-top``).
 
 Drop
 ~~~~
@@ -104,85 +109,66 @@ the tile's.
 ================================ ======= ================= ================= ============
 grid                             limit   VDD               VSS               run
 ================================ ======= ================= ================= ============
-``tf_top``, straps to cell pins  2%      0.286% (3.43 mV)  0.289% (3.47 mV)  top-s5
-``tf_tile``, straps to cell pins 1%      0.112% (1.34 mV)  0.226% (2.71 mV)  tile-s4
-block, both added                3%      0.40%             0.52%
+``tf_top``, strap ends to pins   2%      0.682% (8.18 mV)  0.662% (7.94 mV)  top-s9
+``tf_top``, MBIST                2%      0.681% (8.17 mV)  0.661% (7.93 mV)  top-s9-mbist
+``tf_tile``, straps to cell pins 1%      0.112% (1.34 mV)  0.226% (2.71 mV)  tile-s6
+block, at a tile's worst rail    3%      0.794% (9.52 mV)  0.888% (10.66 mV) ``check-current-top``
 ================================ ======= ================= ================= ============
 
-Both analyses take the supply as ideal over the whole area of every strap,
-so the top's sources lie along the full length of its TopMetal2 straps. The
-chip cannot supply them that way, because it reaches the straps only at
-their ends. We therefore analysed the top's grid again with its sources at
-the strap ends (OpenROAD's PSM on the database of top-s5, with the instance
-powers of its workload run and the kit's sheet resistances). With the
-sources along the whole straps the same script gives sign-off's 3.43 mV on
-VDD, which checks the method.
-
-=========================================== ================= ================= ===========
-supply at the TopMetal2 straps              VDD               VSS               source
-=========================================== ================= ================= ===========
-whole length, as in sign-off                0.29% (3.43 mV)   0.29% (3.47 mV)   top-s5
-both ends of every strap, 10 um each        2.90% (34.8 mV)   2.73% (32.7 mV)   estimate
-west ends only                              10.6% (127 mV)    not run           estimate
-=========================================== ================= ================= ===========
-
-A 6.7 mm strap of 2.2 um has about 44 ohm end to end, so the drop grows
-tenfold once the feed is at the ends. Fed at both ends, the top's grid
-alone exceeds its 2% share on both rails, and with the tile's drop the
-block reaches 3.01% on VDD and 2.95% on VSS before the chip's own drop from
-its pads to the strap ends. No drop is left to the chip, because fed at the
-ends the block already uses its whole 3%. The worst point is in tile 1,
-about 2.5 mm from the west edge. These estimates are not sign-off figures,
-and the script that made them is not one of the project's checks. Meeting
-3% as the chip can feed the block needs a stronger grid in the block (wider
-or more TopMetal2 straps), which is a change to the layout, and a chip
-analysis with the real feeds.
+The top's figures take the supply as ideal at the strap ends and nowhere
+else. The last row adds the top's drop at each tile's supply pins to that
+tile's own drop. The chip's own drop, from its pads to the strap ends, comes
+on top, and 2.1% of the 3% is left to it on VSS. With 2.2 um straps, as
+before top-r14, the same feed gave 2.91% on VDD (``runs/release_build.rst``).
+Dynamic drop and electromigration under the chip's grid were not analysed.
 
 Clock
 -----
 
 ``clk`` enters on Metal2 at x = 2943.36 um on the north edge and is timed as
-driven by an ``sg13g2_buf_4``. The top's tree clocks each SRAM about 0.7 ns
-and each tile pin about 1.9 ns ahead of its own registers, so that the
-tiles' registers land near the top's. The insertion delay from the ``clk``
-pin, without derates, is in the table (func mode, ``make report-clock-tree`` on
-the sign-off netlists and parasitics of top-s5 and tile-s4).
+driven by an ``sg13g2_buf_4``. The top's tree clocks each SRAM about 1.26 ns
+and each tile pin about 1.82 ns ahead of the registers behind it, so that
+the tiles' registers land near the top's (slow corner means). The insertion
+delay from the ``clk`` pin, without derates, is in the table (func mode,
+``make report-clock-tree`` on the sign-off netlists and parasitics of
+top-s9 and tile-s6).
 
 ==================== ======= ========== ========== ========== ========== ========== ==========
 sinks                count   slow mean  slow min   slow max   fast mean  fast min   fast max
 ==================== ======= ========== ========== ========== ========== ========== ==========
-top registers        5,122   3.907      3.455      4.806      1.686      1.499      2.092
-tile 0 registers     6,522   4.103      3.903      4.269      1.830      1.745      1.895
-tile 1 registers     6,522   4.073      3.873      4.240      1.803      1.716      1.868
-tile 2 registers     6,522   4.002      3.802      4.168      1.761      1.674      1.827
-tile 3 registers     6,522   4.003      3.803      4.170      1.767      1.681      1.833
-SRAM clock pins      26      3.182      2.997      3.438      1.367      1.284      1.476
-all registers        31,210  4.023      3.455      4.806      1.773      1.499      2.092
+top registers        5,122   3.922      3.481      4.824      1.697      1.510      2.108
+tile 0 registers     6,522   3.880      3.679      4.047      1.728      1.643      1.793
+tile 1 registers     6,522   3.929      3.730      4.096      1.771      1.685      1.836
+tile 2 registers     6,522   3.832      3.631      3.998      1.691      1.604      1.756
+tile 3 registers     6,522   3.886      3.685      4.052      1.742      1.657      1.807
+SRAM clock pins      13      2.660      2.399      2.903      1.150      1.043      1.250
+tile clock pins      4       2.061      2.018      2.108      0.915      0.876      0.953
+all registers        31,210  3.888      3.481      4.824      1.727      1.510      2.108
 ==================== ======= ========== ========== ========== ========== ========== ==========
 
 All figures are in ns, slow is slow_1p08V_125C and fast fast_1p32V_m40C.
-The port budgets count from the mean arrival at the top's registers, 3.908 ns
-at slow and 1.686 ns at fast (top-s5, ``report-clock-tree`` figures). This is the
-insertion delay that the chip's tree must balance the neighbours' registers
-against, so the chip must deliver the edge to ``clk`` that much earlier than
-to the port registers of the road finder and the link formatter. The delay changes
-by a factor of 2.3 between the corners, so a chip tree that matches it at
-one corner with wire and not with cells will miss at the other.
+The port budgets count from the mean arrival at the top's registers, 3.923 ns
+at slow and 1.698 ns at fast (top-s9). This is the insertion delay that the
+chip's tree must balance the neighbours' registers against, so the chip must
+deliver the edge to ``clk`` that much earlier than to the port registers of
+the road finder and the link formatter. The delay changes by a factor of 2.3
+between the corners, so a chip tree that matches it at one corner with wire
+and not with cells will miss at the other.
 
 The block's own skew, the spread of arrivals, is below.
 
 =============================================== ========= ========= =========
 sinks                                           slow      fast      run
 =============================================== ========= ========= =========
-top registers (sign-off ``clock_skew_ns``)      1.351     0.594     top-s5
-top's port registers, limit 0.5 ns              0.427     0.181     top-s5
-registers of one tile                           0.367     0.153     flat
-all registers of the block                      1.351     0.594     flat
+top registers (sign-off ``clock_skew_ns``)      1.343     0.598     top-s9
+top's port registers, limit 0.5 ns              0.442     0.186     top-s9
+registers of one tile                           0.367     0.152     flat
+all registers of the block                      1.343     0.598     flat
 =============================================== ========= ========= =========
 
-The widest spread is the top's own, from the MBIST address flops (earliest)
-to the road buffer's write holding register (latest). The tile's own run
-reads 0.361 ns at slow (tile-s4), with its ``clk`` pin as the source.
+The widest spread is the top's own, since the block's whole spread equals
+that of the top's registers. The tile's own run
+reads 0.361 ns at slow (tile-s6), with its ``clk`` pin as the source.
 
 Port timing
 -----------
@@ -203,7 +189,7 @@ leaves one, and each passes one buffer on the way.
   capture path, from our pin to its register's setup, must fit in the
   budget, and its hold at our pin must be met at 0 ns.
 
-The slacks are sign-off's worst in func mode (top-s5). A positive slack is
+The slacks are sign-off's worst in func mode (top-s9). A positive slack is
 margin left to the neighbour. An input may arrive that much later than its
 budget or change that much before the reference edge, and an output comes
 that much earlier than its deadline or changes that much after its earliest
@@ -212,17 +198,17 @@ time.
 ======================= ====== ===== =========== ============= ============= ========
 ports                   dir    edge  budget (ns) setup, slow   hold, fast    neighbour
 ======================= ====== ===== =========== ============= ============= ========
-``road_data``           in     north 3.3         2.355         0.046         road finder
-``road_valid``          in     north 3.3         2.909         0.275         road finder
-``road_ready``          out    north 3.3         3.725         0.323         road finder
-``track_ready``         in     south 3.7         1.127         0.280 or more link formatter
-``track_valid``         out    south 3.7         3.680         0.162         link formatter
-``track_data``          out    south 3.7         2.527         0.308         link formatter
-``bist_start``          in     west  4.2         1.798         0.373         test
-``bist_done``           out    west  4.2         2.743         0.278         test
-``bist_fail``           out    west  4.2         3.378         0.110         test
-``scan_out``            out    west  4.2         2.867         0.141         test
-``scan_in`` (shift)     in     west  4.2         42.658        0.196         test
+``road_data``           in     north 3.3         2.033         0.112         road finder
+``road_valid``          in     north 3.3         3.011         0.229         road finder
+``road_ready``          out    north 3.3         3.696         0.331         road finder
+``track_ready``         in     south 3.7         1.146         0.307 or more link formatter
+``track_valid``         out    south 3.7         3.580         0.193         link formatter
+``track_data``          out    south 3.7         2.696         0.259         link formatter
+``bist_start``          in     west  4.2         2.014         0.251         test
+``bist_done``           out    west  4.2         2.847         0.263         test
+``bist_fail``           out    west  4.2         3.259         0.154         test
+``scan_out``            out    west  4.2         2.737         0.184         test
+``scan_in`` (shift)     in     west  4.2         42.509        0.137         test
 ======================= ====== ===== =========== ============= ============= ========
 
 ``track_ready`` drives the enable of the output register through a short
@@ -301,7 +287,7 @@ functional period. The procedure is:
 #. Reset again with ``bist_en`` low and write the constants again.
 
 ``road_ready`` and ``track_valid`` stay low in mbist. The count of 5,129 is
-from the bench on RTL and on the final netlist of top-s5 (``test=modes``,
+from the bench on RTL and on the final netlist of top-s9 (``test=modes``,
 edges 503 to 5632), and the two stuck-bit runs, which must end with
 ``bist_fail`` high, take the same count.
 
@@ -330,12 +316,12 @@ chain ``scan_in`` y  tile chains and lockups          top flops      length     
 Pin positions are in um on the west edge. The chains hold 31,210 flops. The
 lockups after the tiles of chain ``c`` are ``g_link[c]`` and ``g_link[c+8]``,
 and its tail flop is ``g_chain[c].u_tail``. Chain 0's top segment also holds
-the reset synchronizer's two flops. Lengths are from the netlist of top-s5,
+the reset synchronizer's two flops. Lengths are from the netlist of top-s9,
 and ``make check-scan-top`` shifted every chain in simulation with the
 delay equal to its length and without inversion. A full load takes 3,902
-shift cycles, 195.1 us at 20 MHz. In shift mode sign-off has 3.053 ns of
-setup slack at slow and 0.046 ns of hold at fast (top-s5), and flat timing
-finds the same ten hold misses at fast as in func (see below).
+shift cycles, 195.1 us at 20 MHz. In shift mode sign-off has 2.841 ns of
+setup slack at slow and 0.082 ns of hold at fast (top-s9), and flat timing
+across both levels has 2.642 ns and 0.046 ns.
 
 What is left to the chip
 ------------------------
@@ -343,27 +329,29 @@ What is left to the chip
 - Metal fill and density. The top's GDS holds filler cells but no metal or
   active fill, and neither level's density rules were run. The chip must fill
   the block's area and check density there. Fill adds capacitance that no
-  sign-off extraction saw, and top-s5 ends with 3 ps of setup slack, so the
-  block must be timed again with its fill.
+  sign-off extraction saw, and top-s9 ends with 0.110 ns of setup slack, so
+  the block must be timed again with its fill.
 - The kit's extra DRC rules. The top's sign-off ran the kit's main deck (590
   rules, no marker) and left out the extra rules, as a release of a design
   over 10,000 cells does, because two of their decks ran over five hours on
   the top. These are the extra front-end rules (wells, active, gate, implants,
   contacts), the latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1) and the extra
   back-end rules (metal, via, fill and slit rules). The tiles ran them with no
-  marker (tile-s4). The chip must run them over the top's own area.
-- Antennas. The abstract carries no antenna areas, so the chip's check cannot
-  judge its wires into our pins. Each input drives one buffer. The
-  tile inputs were not judged at the top either, and the kit's stricter
-  antenna deck was not run.
-- Supply. The drop was signed off with the supply along every strap, not at
-  the ends (see Supply). Dynamic drop and electromigration under the chip's
-  grid were not analysed.
-- Timing. Flat timing across the levels misses setup by 0.131 ns on two top
-  paths from the road buffer head to an SRAM address register (sign-off reads
-  them at +0.037 ns) and hold at the fast corner by 0.040 ns on ten context
-  bus bits into a tile, and a chip timed with our Liberty view does not see
-  either. No crosstalk analysis was run, and capture in scan mode is not timed.
+  marker (tile-s6). The chip must run them over the top's own area.
+- Antennas. The hand-off abstract gives each signal pin the gate and
+  diffusion areas of the cells on its net, so the chip's antenna repair can
+  judge its wires into our pins. Inside the block the kit's stricter antenna
+  deck leaves two top nets at 200.6 and 200.4 against 200, which stand
+  (``runs/release_build.rst``).
+- Supply. The drop was signed off with the supply at the strap ends and
+  ideal there. The chip's drop up to the strap ends, dynamic drop and
+  electromigration under the chip's grid were not analysed.
+- Timing. Flat timing across the levels meets in every mode at both corners
+  (setup +0.110 ns, hold +0.046 ns), and the Liberty views agree with it
+  within 10 ps at every port group. On the kit's later Liberty revision
+  (0.1.4, about 1.3% slower than the 0.1.3 that the flow and sign-off read)
+  flat timing missed setup by 0.023 ns on top-r13. No crosstalk analysis was
+  run, and capture in scan mode is not timed.
 - Black boxes. LVS and DRC at the top hold the tiles and SRAMs as
   black boxes, with the tiles checked in their own run and the SRAMs as the
   kit delivers them.

@@ -1,6 +1,27 @@
 Reports of the assembled design
 ===============================
 
+The four reports were run again by ``make signoff`` on the release build
+(tile-r7 and top-r14 after its ECO, sign-off runs tile-s6 and top-s9), and
+``excerpts/report_clock_tree.txt`` and the three files after it now hold
+that run. Its main figures:
+
+- clock tree: mean insertion delay of the top's registers 3.922 ns at slow
+  and 1.697 ns at fast, of the tiles' registers 3.882 and 1.733 ns; SRAM
+  clock pins lead the top's registers by 1.262 ns and the tile pins the
+  tiles' registers by 1.821 ns at slow;
+- full scan: every register of both levels on a chain, 6,522 in each tile
+  and 31,226 on the top's eight chains (its flops, the tiles' and the 16
+  lockups), none off a chain;
+- clock gating: 4,931 of a tile's 6,522 flops (75.6%) and 3,635 of the
+  top's 5,122 (71.0%) behind a gate;
+- size: 12,760 cells synthesized and 35,229 after the ECO at the top, of
+  them 1,397 hold buffers, 1,957 clock tree cells and 2,556 antenna cells.
+
+The first run on this build stopped in the size report, which knew no kind
+for the ECO's antenna buffer; it counts as a repair buffer now. The tables
+below are from the first runs, on tile-r5 and top-r12 after its ECO.
+
 We ran the four reports of ``scripts/reports.mk`` on the current layouts:
 tile-r5, signed off as run tile-s4, and top-r12 after ``make top-eco``,
 signed off as run top-s5. The clock tree, scan and gating reports read the

@@ -191,3 +191,23 @@ corner), and their hold is the worst over the corners.
      - 0 (sign-off)
      - 715,001
      - ``top_route.rst``, ``signoff.rst``, ``hierarchy_timing.rst``
+   * - tile-r7
+     - tf_tile
+     - GDS, release build (``make signoff`` at f31156a, 12 threads), sign-off tile-s6 and tile-s7 (release, SIGNOFF PASS); same DEF and views as tile-r6, LEF with antenna areas
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 829,408
+     - ``release_build.rst``, ``signoff.rst``
+   * - top-r14
+     - tf_top
+     - GDS and ECO, release build (f31156a, 12 threads; ECO again at 5b316dd), sign-off top-s8 (antenna), top-s9 and top-s10 (release)
+     - +0.110 (sign-off)
+     - 0.000
+     - +0.082 (fast)
+     - 0
+     - 0 (sign-off)
+     - 715,295
+     - ``release_build.rst``, ``signoff.rst``, ``hierarchy_timing.rst``

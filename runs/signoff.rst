@@ -168,3 +168,56 @@ window) on the same layout is run top-s7-mbist. The kit's extra DRC rules
 were again left out at the top, density was not checked, and sign-off's
 antenna check still cannot judge the tile inputs, which the strict deck
 covers (``make antenna-strict``).
+
+Release build and release 1.0
+-----------------------------
+
+``make signoff`` ran in a clean checkout at f31156a with an empty build
+folder and the flows at 12 threads. It built tile-r7 (the DEF and views of
+tile-r6, byte for byte) and top-r14, whose TopMetal2 straps are 16 um wide
+and whose tile LEF carries antenna areas. Sign-off run top-s8 then failed on
+one antenna net alone, so the ECO stage was given antenna buffers and run
+again from the same base at 5b316dd (``make signoff`` with
+``SIGNOFF_FROM=top_eco``), followed by the later steps. No input of the
+tile's flow or of the top's base flow changed between those commits.
+
+============ ======== ====================== =========== ============================================
+run          level    layout                 verdict     failed checks
+============ ======== ====================== =========== ============================================
+tile-s6      tf_tile  tile-r7                PASS        none (27 checks)
+top-s8       tf_top   top-r14, ECO f31156a   FAIL        antenna: ``u_dispatch/net30385``, ratio
+                                                         341 on Metal2 against 200
+top-s9       tf_top   top-r14, ECO 5b316dd   PASS        none (30 checks)
+top-s9-mbist tf_top   top-r14, ECO 5b316dd   (partial)   power and ir only, with the MBIST run
+tile-s7      tf_tile  tile-r7                PASS        none, ``--release`` (28 checks)
+top-s10      tf_top   top-r14, ECO 5b316dd   PASS        none, ``--release`` (32 checks)
+============ ======== ====================== =========== ============================================
+
+The release runs were made at 6d24f1c, which adds the hand-off views, their
+``[[rebuilt]]`` entries and the record of tile-s6 and top-s9, each with
+its own ``--out`` folder. A release run may not write the record, so
+``runs/signoff.csv`` holds tile-s6's and top-s9's figures. The summaries are
+in ``excerpts/tf_tile_signoff_s6.txt``, ``tf_top_signoff_s8.txt``,
+``tf_top_signoff_s9.txt``, ``tf_tile_signoff_s7_release.txt`` and
+``tf_top_signoff_s10_release.txt``.
+
+=================================== ========== ========== ==========
+figure                              top-s7     top-s9     top-s9-mbist
+=================================== ========== ========== ==========
+setup WNS, slow (ns)                +0.108     +0.110
+hold WNS, slow / fast (ns)          +0.167 /   +0.186 /
+                                    +0.081     +0.082
+worst clock slew, typical (ps)      91         85
+port skew (ns)                      0.444      0.442
+DRC markers (main decks)            0          0
+LVS                                 match      match
+power (mW)                          187.2      187.2      229.1
+static IR drop                      0.29%      0.68%      0.68%
+supply in the drop analysis         whole      strap      strap
+                                    straps     ends       ends
+placed cells                        35,181     35,229
+=================================== ========== ========== ==========
+
+The drop of top-s9 is higher than top-s7's because sign-off now feeds the
+supply at the ends of the straps, where the chip can join them. Fed the
+same way, top-r13's 2.2 um straps read 2.91% (``excerpts/tf_top_ir_end_feed.txt``).

@@ -1,0 +1,112 @@
+Release 1.0
+===========
+
+Release 1.0 of ``tf_top`` is commit 6d24f1c. Its layouts, tile-r7 and
+top-r14, were built by ``make signoff`` in a clean checkout of commit
+f31156a with an empty build folder, the flows at 12 threads. The top's
+first sign-off run failed on one antenna net, so the ECO stage was changed
+and ``make signoff`` was run again from that stage at 5b316dd
+(``SIGNOFF_FROM=top_eco``), on the same tile and the same base of the top.
+The release runs of ``signoff`` were made at 6d24f1c on those layouts.
+
+Between f31156a and 6d24f1c no input of the tile's flow or of the top's
+base flow changed. 0bc9baa and 5b316dd change the ECO stage and
+``scripts/signoff.sh``; the others change documents, records, the hand-off
+views with their ``[[rebuilt]]`` entries, and own checks. A single
+``make signoff`` from a clean checkout of the release commit has therefore
+not been run end to end; its parts were, as above.
+
+Signed off
+----------
+
+============ ======== ====================== ===================================
+run          level    layout                 verdict
+============ ======== ====================== ===================================
+tile-s7      tf_tile  tile-r7                SIGNOFF PASS, ``--release``, 28 checks
+top-s10      tf_top   top-r14 after its ECO  SIGNOFF PASS, ``--release``, 32 checks
+tile-s6      tf_tile  tile-r7                SIGNOFF PASS, ``--record``, 27 checks
+top-s9       tf_top   top-r14 after its ECO  SIGNOFF PASS, ``--record``, 30 checks
+============ ======== ====================== ===================================
+
+The figures below are from top-s9 and tile-s6, whose figures the release
+runs compared with the record (``runs/signoff.csv``), and from the project's
+own checks on the same layouts (``runs/release_build.rst``).
+
+=============================================== ==================== ===========================================
+target (specification)                          limit                measured
+=============================================== ==================== ===========================================
+setup at slow_1p08V_125C, 8.316 ns              slack >= 0           tile +0.288 ns, top +0.110 ns, flat +0.110 ns
+hold at slow and fast                           slack >= 0           tile +0.040 ns, top +0.082 ns, flat +0.046 ns (fast)
+select loop, one cycle                          slack >= 0           +2.956 ns slow, +6.058 ns fast, each tile (flat)
+static IR drop, supply at the strap ends        2% top, 1% tile,     top 0.682%, tile 0.226%, at a tile's worst
+                                                3% combined          rail 0.794% (VDD) and 0.888% (VSS)
+clock slew, typical corner                      150 ps               85 ps
+power with the workload, typical corner         (figure)             187.2 mW (tiles 31.6 mW each), MBIST 229.1 mW
+outline                                         die_area_um2 at most 6700.32 x 1489.32 um, 9,978,920 um2
+                                                9,979,000
+DRC, LVS                                        clean                0 markers (top: main decks), LVS match
+antennas                                        kit's rules          sign-off clean at both levels; strict deck:
+                                                                     tile clean, two top nets at 200.6 and 200.4
+placed cells                                    about 119,000        about 188,000 (four tiles of 38,163 and
+                                                                     the top's 35,229)
+=============================================== ==================== ===========================================
+
+Hand-off set
+------------
+
+``make handoff`` wrote the set from the databases that top-s9 and tile-s6
+judged. The text views are committed under ``handoff/``, and the top's
+sign-off configuration names them under ``[[rebuilt]]``, so that sign-off
+holds them equal to a rebuild:
+
+- ``tf_top.lef``, the abstract with its pins, obstructions, the TopMetal2
+  supply straps and each signal pin's antenna gate and diffusion areas;
+- ``tf_top_slow_1p08V_125C.lib``, ``tf_top_typ_1p20V_25C.lib`` and
+  ``tf_top_fast_1p32V_m40C.lib``, each written in a session of its own from
+  the flat design of both levels' sign-off netlists and SPEFs, from
+  constraints without a driving cell on ``clk``;
+- ``tf_top_func.sdc``, ``tf_top_shift.sdc``, ``tf_top_mbist.sdc`` and
+  ``tf_top_common.tcl``.
+
+The GDS, the final netlists of both levels (with and without supplies) and
+the SPEF of each level at each corner stay in ``build/handoff``, and
+``handoff/manifest.txt`` gives their sizes and SHA-256 sums. Its commit line
+reads 5b316dd "with uncommitted changes": the checkout's only change was
+``runs/signoff.csv``, which the sign-off runs had just written.
+
+Every Liberty view agrees with flat timing within 6.3 ps at every port group
+and corner (``make handoff-check``, ``runs/excerpts/handoff_views.txt``).
+The integration notes give the pin map, supply, clock, port budgets, reset,
+modes, BIST and scan procedures, and what is left to the chip.
+
+Open items and misses
+---------------------
+
+- A single ``make signoff`` from a clean checkout of the release commit was
+  not run end to end (see above).
+- Two top nets stand over the strict antenna deck's limit, ``ctx_data[63]``
+  at 200.6 and ``g_const[1].u_sram/net29043`` at 200.4 against 200
+  (``scripts/antenna_standing.txt``). Sign-off's antenna check passes both.
+- On the kit's later Liberty revision (0.1.4) flat timing missed setup by
+  0.023 ns at slow in func on top-r13. It was not run on top-r14.
+- The tile's timing views cannot carry the 5% derate on the tile's own tree
+  or the slews at its pins, so they read up to 0.46 ns more setup and
+  0.17 ns more hold at a tile pin than flat timing (``make view-compare``).
+  The top keeps 0.1 ns of hold margin, and flat timing, which meets, is the
+  bar.
+- The size is about 188,000 placed cells against the estimate of 119,000
+  (plan, Size).
+- The flow's wire values at the top are fitted to sign-off's extraction of
+  top-r10, with a loose resistance fit (plan, Parasitics and the ECO).
+- Mutants: top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20; the
+  survivors and why the ports cannot see them are in the verification notes.
+
+Checks not run
+--------------
+
+- The kit's extra DRC rules at the top: two of their decks ran over five
+  hours on the top GDS. The tile runs them in full.
+- Density at either level, and metal fill: left to the chip.
+- Crosstalk, dynamic drop, electromigration and power at the slow and fast
+  corners.
+- Capture in scan mode, which is not a mode of the sign-off.

@@ -12,117 +12,90 @@ tracks onto a 128-bit output, and runs the memory BIST.
 
 ![tf_top routed: SRAM rows above, four tiles below](doc/images/tf_top_routed.png)
 
-`tf_top` at the final stage of run top-r12, fill cells in grey (the picture
-was not drawn again for top-r13, whose floorplan and placement are the same): the first
-SRAM row with its centre gap at the north edge, channel A, the second row
-with the road buffer, channel B, and the four tiles. The black strips are
-the blocked 28.8 um gaps between neighbouring macros.
+`tf_top` at the final stage of run top-r12, fill cells in grey. The picture
+was not drawn again for top-r14, whose floorplan and placement follow the
+same plan; its TopMetal2 straps, which the picture does not show, are now
+16 um wide. Shown are the first SRAM row with its centre gap at the north
+edge, channel A, the second row with the road buffer, channel B, and the
+four tiles. The black strips are the blocked 28.8 um gaps between
+neighbouring macros.
 
 The specification is in `doc/`: `interface.rst` (ports, word formats,
 registers, ordering, reset, BIST), `plan.rst` (structure, pipeline, clocking,
 size, budgets and the implementation), `design_review.rst`,
-`integration.rst` and `verification.rst`.
+`integration.rst`, `verification.rst` and `release.rst`.
 
-## Targets and results
+## Release 1.0
 
-Both levels were built again for these figures. `tf_tile`: run tile-r6
-(commit e888f2d, byte for byte the layout of tile-r5) ends in SIGNOFF PASS
-in sign-off run tile-s5 (`runs/excerpts/tf_tile_signoff_s5.txt`). `tf_top`:
-run top-r13, built at d85f62d with the tile-r6 views (no tile input differs
-between the two commits), and its ECO stage of commit 56feaaf, ends in
-SIGNOFF PASS with 30 checks in sign-off run top-s7
-(`runs/excerpts/tf_top_signoff_s7.txt`). After top-r13 was built, the
-top's clock script was corrected (commit 68eec94), because its second move
-had removed the repeaters before the eight `scan_out` ports; the ECO joins
-those ports to their drivers again. A build of the current tree has not
-been run. The RTL is frozen at 4f0873a. Flat timing across both levels
-(`make flat-timing` on tile-s5 and top-s7) meets setup and hold in all three
-modes at both corners (`runs/excerpts/flat_timing_summary.txt`,
-`runs/hierarchy_timing.rst`). Earlier runs are in
-`runs/signoff.rst` and `runs/runs.rst`. The `tf_top` figures below come from
-top-s7 unless they say otherwise.
+Release 1.0 is commit 6d24f1c (`doc/release.rst`). Both levels were built
+by `make signoff` in a clean checkout of f31156a: `tf_tile` as run tile-r7
+(the layout of tile-r6, byte for byte) and `tf_top` as run top-r14. The
+top's ECO stage and the steps after it ran again at 5b316dd, after sign-off
+run top-s8 had failed on one antenna net; no input of the tile's flow or of
+the top's base flow changed. `signoff run --release` ends in SIGNOFF PASS on
+`tf_tile` (tile-s7) and SIGNOFF PASS with 32 checks on `tf_top` (top-s10), and the
+recorded runs tile-s6 and top-s9 both end in SIGNOFF PASS
+(`runs/signoff.rst`). The RTL is frozen at 4f0873a. The figures below are
+from top-s9, tile-s6 and the own checks of the same build
+(`runs/release_build.rst`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns; top +0.108 ns; flat +0.108 (func and mbist) ns | tile-s5, top-s7, flat timing |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast), +0.192 ns (slow); top +0.081 ns (fast), +0.167 ns (slow); flat +0.046 ns (fast, inside a tile), +0.192 ns (slow); context bus into the tiles +0.102 ns (fast) | tile-s5, top-s7, flat timing |
-| select loop, one cycle | slack >= 0 | +2.956 ns in each of the four tiles (flat, func, slow corner); +6.058 ns at the fast corner | `make flat-timing` on tile-s5 and top-s7 |
-| chi-square at the select stage | <= 6 cycles after the hit register | 6 clock edges, asserted in every tile over 73,643 combinations; a copy with one more stage fails | `make check-chi2-latency-selftest` |
-| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, top-s7 |
-| directed duplicate test, bit-exact | passes | passes, RTL, tile netlist and top netlist | bench `duplicate`, tile-s5 and top-s7 gatesim |
-| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s5, top-s7 |
-| outline | 4.5:1, die_area_um2 at most 9,979,000 | 6700.32 x 1489.32 um (4.499:1), 9,978,920 um2 | top-s7 |
-| tile utilization at start | 58% | 58.5% at the start of placement, 62.2% after global placement, 70.9% routed | tile-r6, `check-floorplan` |
-| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r13, `check-top-final` |
-| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified (sign-off routing, own layout check) | tile-s5, top-s7 |
-| clock slew, typical corner | 150 ps | top 91 ps | top-s7 |
-| static IR drop | 1% tile, 2% top, 3% per rail combined | tile 0.226%; top 0.29% with the workload; top at the tile pins plus the tile's own 0.397% (VDD) and 0.515% (VSS) | tile-s5, top-s7, `check-current-top` |
-| current density | technology LEF limits | tile: worst Metal1 pin 25.1%, Metal5 straps fed from one end 62.6%; top: worst Metal1 pin 35.5%, TopMetal2 straps fed from one end 39.5% of the LEF limits | `check-current-tile`, `check-current-top` |
-| power | (figure) | tile 31.6 mW with the workload, typical corner; top 187.2 mW with the workload (tiles included), 229.1 mW with MBIST | tile-s5, top-s7, top-s7-mbist |
-| size | about 119,000 placed cells | about 188,000: four tiles of 38,163 and the top's 35,181, including buffers and the clock tree | tile-s5, top-s7 |
-| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | top-s7, tile-s5 |
-| antennas | kit's rules | sign-off antenna check passes at both levels; the kit's stricter deck finds the tile clean (worst 197.8 against 200) and one top net over the limit (tile input `ctx_data[19]` of `g_tile[3]`, ratio 657 against 200), against 267 on top-r12 | tile-r6, top-r13, `make antenna-strict` |
-| DRC, LVS | clean | tile clean; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s5, top-s7 |
+| core clock, setup at slow_1p08V_125C, 250 ps uncertainty, 5% OCV | 8.316 ns, slack >= 0 | tile +0.288 ns; top +0.110 ns; flat +0.110 ns (func and mbist) | tile-s6, top-s9, `make flat-timing` |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | tile +0.040 ns (fast); top +0.082 ns (fast), +0.186 ns (slow); flat +0.046 ns (fast, inside a tile), +0.192 ns (slow) | tile-s6, top-s9, flat timing |
+| select loop, one cycle | slack >= 0 | +2.956 ns in each of the four tiles (flat, func, slow corner); +6.058 ns at the fast corner | flat timing |
+| chi-square at the select stage | <= 6 cycles after the hit register | 6 clock edges, asserted in every tile; a copy with one more stage fails | `make check-chi2-latency-selftest` |
+| throughput | >= 0.97 combinations per tile-cycle | 0.9977 | bench `workload`, top-s9 |
+| directed duplicate test, bit-exact | passes | passes, RTL, tile netlist and top netlist | bench `duplicate`, tile-s6 and top-s9 gatesim |
+| port budgets: road 3.3 ns, track 3.7 ns, scan and BIST 4.2 ns | in the SDC of every mode | sdc and constrained checks pass | tile-s6, top-s9 |
+| outline | 4.5:1, die_area_um2 at most 9,979,000 | 6700.32 x 1489.32 um (4.499:1), 9,978,920 um2 | top-s9 |
+| tile utilization at start | 58% | 58.5% at the start of placement, 70.9% routed | tile-r7, `check-floorplan` |
+| channels between tiles | at most 60 um | 39.84, 60.00, 39.84 um | top-r14, `check-top-final` |
+| layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified | tile-s6, top-s9 |
+| clock slew, typical corner | 150 ps | top 85 ps, tile 80 ps | top-s9, tile-s6 |
+| static IR drop | 1% tile, 2% top, 3% per rail combined | tile 0.226%; top 0.682% with the supply at the strap ends, where the chip can join it; at a tile's worst rail 0.794% (VDD) and 0.888% (VSS) | tile-s6, top-s9, `check-current-top` |
+| current density | technology LEF limits | top: worst Metal1 pin 35.9%, TopMetal2 straps fed from one end 5.4%; tile: Metal5 straps fed from one end 62.6% of the LEF limits | `check-current-tile`, `check-current-top` |
+| power | (figure) | tile 31.6 mW with the workload; top 187.2 mW with the workload (tiles included), 229.1 mW with MBIST | tile-s6, top-s9, top-s9-mbist |
+| size | about 119,000 placed cells | about 188,000: four tiles of 38,163 and the top's 35,229, including buffers and the clock tree | tile-s6, top-s9 |
+| bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | top-s9, tile-s6 |
+| antennas | kit's rules | sign-off clean at both levels, the tile's LEF now carrying its pins' antenna areas; the kit's stricter deck finds the tile clean and two top nets at 200.6 and 200.4 against 200, which stand | tile-r7, top-r14, `make antenna-strict` |
+| DRC, LVS | clean | tile clean with the extra rules; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s6, top-s9 |
+| hand-off views | agree with the design | every Liberty view within 6.3 ps of flat timing at every port group and corner | `make handoff-check` |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at `TILES` = 4,
 the bench with eleven runs that pass bit-exact on RTL and on both levels'
 netlists, constraints for every mode of both levels, scan chains stitched
-at both levels, both levels built again and signed off as above, and
-the project's own checks on those layouts (`runs/excerpts/tf_top_own_checks.txt`).
-The SRAM clock now leads by 1.2 ns, which leaves 12 hold buffers on SRAM
-pins against 1,008 on top-r12, and flat timing reads the Liberty revision
-that sign-off reads, which was the whole of the 1.3% it read longer
-(`runs/hierarchy_timing.rst`). The hand-off targets (`make handoff`,
-`make handoff-check`), the integration notes and the reports across the
-hierarchy (`make reports`, `runs/reports.rst`) have landed.
+at both levels, both levels built from a clean checkout and signed off as
+above, flat timing met in every mode at both corners, the hand-off set
+(`handoff/`, `make handoff`), the integration notes and the reports across
+the hierarchy (`make reports`, `runs/reports.rst`). `signoff/pending` is
+empty.
 
-Open:
+Open and weak (`doc/release.rst` lists each with its figure):
 
-- The kit's stricter antenna deck (`make antenna-strict`) finds one net of
-  top-r13 over its limit: the top net into `ctx_data[19]` of `g_tile[3]`,
-  ratio 657 on Metal3 against 200, at the tile's hold buffer behind the pin
-  (`runs/excerpts/antenna_strict_tf_top.txt`). The diodes at the tile edge
-  mended the other 266 such nets of top-r12. It is listed in
-  `signoff/pending` and was not repaired.
-- With the kit's later Liberty revision (0.1.4, about 1.3% slower than the
-  platform's 0.1.3 that the flow and sign-off read) flat timing misses setup
-  by 0.023 ns at the slow corner in func, from `u_cfg/tile_enable[2]` to an
-  SRAM address register (`runs/hierarchy_timing.rst`).
-- Release 1.0 (a `make signoff` and `signoff run --release` from a clean
-  checkout) was not run. The hand-off views in `handoff/` were not written
-  for top-r13, and `signoff/tf_top.toml` names no `[[rebuilt]]` views yet.
-
-Not checked or weak:
-
+- A single `make signoff` from a clean checkout of the release commit was
+  not run end to end; the tile and the top's base were built at f31156a and
+  the top's ECO and later steps at 5b316dd.
+- The kit's stricter antenna deck leaves two top nets at 200.6 and 200.4
+  against 200, which stand in `scripts/antenna_standing.txt`.
+- On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
+  platform's 0.1.3 that the flow and sign-off read) flat timing missed setup
+  by 0.023 ns on top-r13; it was not run on top-r14.
 - The top's DRC leaves out the kit's extra rules, as a release of a design
-  over 10,000 cells does (`signoff/tf_top.toml`), because two of their decks
-  ran over five hours on the top GDS. The tile ran them in full. Density was
-  not checked at either level.
+  over 10,000 cells does, because two of their decks ran over five hours on
+  the top GDS. Density was not checked at either level; fill is left to the
+  chip.
 - The tile's timing views cannot carry the 5% derate on the tile's own tree
-  or the clock and data slews at its pins, so they read up to 0.077 ns more
-  hold and 0.374 ns more setup at a tile pin than flat timing
-  (`runs/view_compare.rst`). The top's 0.1 ns hold margin covers the hold
-  part, and flat timing is the bar.
-- The top's hand-off views part from flat timing by up to 103 ps on the scan
-  and `rst_n` inputs, through the tile views' slew-blind checks
-  (`runs/excerpts/handoff_views.txt`). Road, track and BIST ports agree
-  within 7.1 ps. Those figures are from top-s5; the views were not written
-  again for top-r13.
-- Fed only at the ends of its TopMetal2 straps, the top's grid would drop
-  about 2.9% (an estimate on top-s5 in the integration notes); sign-off feeds
-  the straps along their length. The chip must join the straps along their
-  length.
-- The integration notes (`doc/integration.rst`) still give the figures of
-  top-s5 and tile-s4 with those run names; they were not refreshed for
-  top-r13.
-- The size is about 188,000 placed cells, against the customer's estimate of
+  or the slews at its pins (`runs/view_compare.rst`); flat timing is the
+  bar and meets.
+- The size is about 188,000 placed cells against the customer's estimate of
   119,000: four tiles is the fewest that the plan's size analysis allows
   (plan, Size).
 - The flow's wire values at the top are fitted to sign-off's extraction of
-  an earlier layout (top-r10). The resistance fit is loose (plan, Parasitics
-  and the ECO).
+  an earlier layout (top-r10), with a loose resistance fit.
+- The layout picture is from top-r12.
 
 ## Layout of the repository
 
@@ -159,10 +132,15 @@ writes the placed tile's views, takes `tf_top` through global placement and
 holds it to its floorplan targets, and runs `signoff run --early` on both
 levels. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, repairs
-the routed top in its ECO stage (`make top-eco`), runs
-`signoff` on each with `--record`, and runs the project's own checks
-(`doc/verification.rst`). It takes hours and runs outside CI. Stages can
+`make signoff` rebuilds both levels from a clean checkout to GDS with the
+flows at 12 threads, repairs the routed top in its ECO stage
+(`make top-eco`), runs `signoff` on each with `--record` (the tile's beside
+the top's build), writes the hand-off set (`make handoff`) and runs the
+project's own checks (`doc/verification.rst`). It takes about three hours
+and runs outside CI. `SIGNOFF_FROM=STEP make signoff` starts at a step whose
+earlier results stand. A release then runs `signoff run --release` on each
+level, with its own `--out`, after `make handoff-update` has committed the
+hand-off views. Stages can
 also be run one at a time, from the stage that changed:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
