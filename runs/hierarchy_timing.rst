@@ -115,3 +115,16 @@ scan links               +0.949       +0.301       +2.554       +0.107
 Against top-s5 the SRAM read paths gained 0.45 ns and the address and data
 paths lost 0.22 ns, as the 0.5 ns of extra lead should, and the context
 bus's fast hold went from +0.008 to +0.102 ns.
+
+Release build
+-------------
+
+On the release build (tile-s6 and top-s9, ``excerpts/flat_timing_summary.txt``)
+flat timing meets in all six runs: setup +0.110 ns at slow in func and
+mbist, +2.642 ns in shift, and hold +0.046 ns at fast (inside a tile) and
++0.192 ns at slow. The select loop has +2.956 ns at slow and +6.058 ns at
+fast in each tile. By group at slow in func, the worst setup is the scan
+links (+0.954 ns), then the input ports (+1.182 ns), the context bus
+(+1.533 ns) and the SRAM reads (+1.894 ns), and the worst hold at fast is
+the SRAM address and data paths (+0.103 ns). The kit's later Liberty
+revision was not run on this build.

@@ -112,3 +112,14 @@ Not checked
   ``clk`` and the data inputs would take in both slew terms, but the derate
   term needs a margin outside the views, since ``write_timing_model`` drops
   every derate.
+
+Release build
+-------------
+
+``make view-compare`` on tile-s6 and top-s9 (``excerpts/view_compare.txt``)
+gives the same picture. The views read up to 0.455 ns more setup at a tile
+input at slow (``rst_n`` of ``g_tile[0]``) and up to 0.073 ns more hold at
+fast, and clock to output up to 0.156 ns later at slow. The tile clock pins
+arrive 1.91 to 1.99 ns after ``clk`` at slow and 0.83 to 0.90 ns at fast,
+and the clock slew just inside a tile is about 0.04 ns higher than at its
+pin in the view.
