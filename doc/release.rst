@@ -74,7 +74,7 @@ the SPEF of each level at each corner stay in ``build/handoff``, and
 reads 5b316dd "with uncommitted changes": the checkout's only change was
 ``runs/signoff.csv``, which the sign-off runs had just written.
 
-Every Liberty view agrees with flat timing within 6.3 ps at every port group
+Every Liberty view agrees with flat timing within 6.1 ps at every port group
 and corner (``make handoff-check``, ``runs/excerpts/handoff_views.txt``).
 The integration notes give the pin map, supply, clock, port budgets, reset,
 modes, BIST and scan procedures, and what is left to the chip.

@@ -60,7 +60,7 @@ from top-s9, tile-s6 and the own checks of the same build
 | bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | top-s9, tile-s6 |
 | antennas | kit's rules | sign-off clean at both levels, the tile's LEF now carrying its pins' antenna areas; the kit's stricter deck finds the tile clean and two top nets at 200.6 and 200.4 against 200, which stand | tile-r7, top-r14, `make antenna-strict` |
 | DRC, LVS | clean | tile clean with the extra rules; top clean on the kit's main decks (extra rules left out, as at a release) and LVS match, with the tiles and SRAMs as checked black boxes | tile-s6, top-s9 |
-| hand-off views | agree with the design | every Liberty view within 6.3 ps of flat timing at every port group and corner | `make handoff-check` |
+| hand-off views | agree with the design | every Liberty view within 6.1 ps of flat timing at every port group and corner | `make handoff-check` |
 
 ## Status
 
