@@ -58,6 +58,16 @@ step() {
   count "$1"
 }
 
+# A build step that fails ends the run, since every later step would judge
+# the layout that an earlier run left behind.
+build_step() {
+  step "$@"
+  if [ "$(cut -d' ' -f1 "build/checks/$1.status")" = FAIL ]; then
+    echo "signoff: build step $1 failed, later steps not run"
+    exit 1
+  fi
+}
+
 # A step that never wrote its status (a lane that died) counts as failed.
 count() {
   local status=build/checks/$1.status
@@ -72,14 +82,14 @@ count() {
 }
 
 # BUILD
-step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$flow_jobs
-step tile_views make tile-abstract NUM_CORES=$flow_jobs
+build_step tile_build make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final NUM_CORES=$flow_jobs
+build_step tile_views make tile-abstract NUM_CORES=$flow_jobs
 
 # The tile's sign-off runs beside the top's build.
 ( run_step tile_signoff signoff run signoff/tf_tile.toml -j "$side_jobs" --record ) &
 tile_lane=$!
-step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$flow_jobs
-step top_eco make top-eco NUM_CORES=$flow_jobs
+build_step top_build make top-synth top-floorplan top-place top-cts top-route top-final NUM_CORES=$flow_jobs
+build_step top_eco make top-eco NUM_CORES=$flow_jobs
 wait "$tile_lane"
 count tile_signoff
 
