@@ -16,6 +16,13 @@ views with their ``[[rebuilt]]`` entries, and own checks. A single
 ``make signoff`` from a clean checkout of the release commit has therefore
 not been run end to end; its parts were, as above.
 
+Three commits after 6d24f1c touch scripts, none of them a layout input:
+1a693e9 counts the ECO's antenna buffer in the size report (``make
+reports`` then passed on the release build) and names the antenna step's
+congestion report, 3de6d38 lists the two strict-deck nets that stand, and
+9fdd548 makes ``make signoff`` end at a failed build step. The others after
+it are documents and records.
+
 Signed off
 ----------
 
