@@ -350,7 +350,7 @@ What is left to the chip
   (setup +0.110 ns, hold +0.046 ns), and the Liberty views agree with it
   within 10 ps at every port group. On the kit's later Liberty revision
   (0.1.4, about 1.3% slower than the 0.1.3 that the flow and sign-off read)
-  flat timing missed setup by 0.023 ns on top-r13. No crosstalk analysis was
+  flat timing misses setup by 0.021 ns on one path. No crosstalk analysis was
   run, and capture in scan mode is not timed.
 - Black boxes. LVS and DRC at the top hold the tiles and SRAMs as
   black boxes, with the tiles checked in their own run and the SRAMs as the

@@ -94,8 +94,10 @@ Open items and misses
 - Two top nets stand over the strict antenna deck's limit, ``ctx_data[63]``
   at 200.6 and ``g_const[1].u_sram/net29043`` at 200.4 against 200
   (``scripts/antenna_standing.txt``). Sign-off's antenna check passes both.
-- On the kit's later Liberty revision (0.1.4) flat timing missed setup by
-  0.023 ns at slow in func on top-r13. It was not run on top-r14.
+- On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
+  platform's 0.1.3 that the flow and sign-off read) flat timing misses setup
+  by 0.021 ns on one path at slow in func and mbist, from
+  ``u_cfg/tile_enable[2]`` to an SRAM address register.
 - The tile's timing views cannot carry the 5% derate on the tile's own tree
   or the slews at its pins, so they read up to 0.46 ns more setup and
   0.17 ns more hold at a tile pin than flat timing (``make view-compare``).

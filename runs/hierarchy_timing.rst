@@ -126,5 +126,8 @@ mbist, +2.642 ns in shift, and hold +0.046 ns at fast (inside a tile) and
 fast in each tile. By group at slow in func, the worst setup is the scan
 links (+0.954 ns), then the input ports (+1.182 ns), the context bus
 (+1.533 ns) and the SRAM reads (+1.894 ns), and the worst hold at fast is
-the SRAM address and data paths (+0.103 ns). The kit's later Liberty
-revision was not run on this build.
+the SRAM address and data paths (+0.103 ns). With the kit's later Liberty
+revision the same build misses setup by 0.021 ns on one endpoint at slow in
+func and mbist, again from ``u_cfg/tile_enable[2]`` to an SRAM address
+register (``u_road_buffer/g_sram[3].u_sram/addr_q[6]``), and holds +0.016 ns
+at fast (``excerpts/flat_timing_kit_libs.txt``).

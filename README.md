@@ -82,7 +82,8 @@ Open and weak (`doc/release.rst` lists each with its figure):
   against 200, which stand in `scripts/antenna_standing.txt`.
 - On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
   platform's 0.1.3 that the flow and sign-off read) flat timing missed setup
-  by 0.023 ns on top-r13; it was not run on top-r14.
+  by 0.021 ns on one path from `u_cfg/tile_enable[2]` to an SRAM address
+  register.
 - The top's DRC leaves out the kit's extra rules, as a release of a design
   over 10,000 cells does, because two of their decks ran over five hours on
   the top GDS. Density was not checked at either level; fill is left to the
