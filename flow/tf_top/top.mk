@@ -48,13 +48,18 @@ top-timing:
 	  TIMING_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
 
 # The picture is drawn by the GUI without a display.
+# TOP_IMAGE_VARIANT = eco with TOP_IMAGE_STAGE = 6_final draws the signed-off
+# layout; IMAGE_SUPPLY = 1 adds the TopMetal1 and TopMetal2 straps.
 top-image:
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) FLOW_VARIANT=$(TOP_IMAGE_VARIANT) run \
 	  OPENROAD_CMD='$$(OPENROAD_EXE) -gui -exit $$(OPENROAD_ARGS)' \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/tf_top/image.tcl IMAGE_STAGE=$(TOP_IMAGE_STAGE) RUN_LOG_NAME_STEM=$(TOP_IMAGE_STAGE)_image
-	ls -l $(TOP_WORK)/reports/$(PLATFORM)/tf_top/base/tf_top_*.png
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/tf_top/image.tcl IMAGE_STAGE=$(TOP_IMAGE_STAGE) \
+	  IMAGE_SUPPLY=$(IMAGE_SUPPLY) RUN_LOG_NAME_STEM=$(TOP_IMAGE_STAGE)_image
+	ls -l $(TOP_WORK)/reports/$(PLATFORM)/tf_top/$(TOP_IMAGE_VARIANT)/tf_top_*.png
 
 TOP_IMAGE_STAGE ?= 3_place
+TOP_IMAGE_VARIANT ?= base
+IMAGE_SUPPLY ?= 0
 
 # The run target pipes the tool through tee, so the verdict is read from the log.
 check-top-floorplan:

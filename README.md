@@ -12,13 +12,14 @@ tracks onto a 128-bit output, and runs the memory BIST.
 
 ![tf_top routed: SRAM rows above, four tiles below](doc/images/tf_top_routed.png)
 
-`tf_top` at the final stage of run top-r12, fill cells in grey. The picture
-was not drawn again for top-r14, whose floorplan and placement follow the
-same plan; its TopMetal2 straps, which the picture does not show, are now
-16 um wide. Shown are the first SRAM row with its centre gap at the north
-edge, channel A, the second row with the road buffer, channel B, and the
-four tiles. The black strips are the blocked 28.8 um gaps between
-neighbouring macros.
+`tf_top` after the ECO stage of run top-r14, the signed-off layout of
+release 1.0, fill cells in grey and signal wires left out (`make top-image
+TOP_IMAGE_VARIANT=eco TOP_IMAGE_STAGE=6_final`). Shown are the first SRAM
+row with its centre gap at the north edge, channel A, the second row with
+the road buffer, channel B, and the four tiles. The black strips are the
+blocked 28.8 um gaps between neighbouring macros. The supply grid's 16 um
+TopMetal2 straps, which sign-off feeds at their west and east ends, are in
+`doc/images/tf_top_supply.png` (the same target with `IMAGE_SUPPLY=1`).
 
 The specification is in `doc/`: `interface.rst` (ports, word formats,
 registers, ordering, reset, BIST), `plan.rst` (structure, pipeline, clocking,
@@ -96,7 +97,6 @@ Open and weak (`doc/release.rst` lists each with its figure):
   (plan, Size).
 - The flow's wire values at the top are fitted to sign-off's extraction of
   an earlier layout (top-r10), with a loose resistance fit.
-- The layout picture is from top-r12.
 
 ## Layout of the repository
 
