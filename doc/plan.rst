@@ -592,7 +592,15 @@ The capacitance fit is within -16% and +18% on four nets in five; the
 resistance fit is looser (-74% to +37%), since a net's sum of resistors also
 holds its vias. Sign-off reads 12% more capacitance at the slow corner and
 12% less at the fast one, and the same resistance, so the flow scales the
-capacitance the same way (``flow/tf_top/layer_rc.tcl``). The stock detailed
+capacitance the same way (``flow/tf_top/layer_rc.tcl``).
+
+The same fit on the release layout (top-r14 after its ECO, against the
+typical SPEF of sign-off run top-s9, 16,932 nets) gives capacitance within
+2% of the top-r10 values on every layer (Metal2 0.148, Metal3 0.215, Metal4
+0.177, Metal5 0.223 fF/um) and resistance within 8% (1.02, 0.91, 0.68 and
+1.00 ohm/um), with the same spread over nets
+(``runs/excerpts/rc_fit_top_r14.txt``). The flow's values were therefore
+left as they are. The stock detailed
 placement step reads the platform's values again after the design, so the
 top's hook there reads its own once more. The top's flow also keeps 0.1 ns
 of hold margin and 15% of slew margin, because sign-off found hold 0.29 ns

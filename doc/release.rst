@@ -106,7 +106,9 @@ Open items and misses
 - The size is about 188,000 placed cells against the estimate of 119,000
   (plan, Size).
 - The flow's wire values at the top are fitted to sign-off's extraction of
-  top-r10, with a loose resistance fit (plan, Parasitics and the ECO).
+  top-r10, with a loose resistance fit (plan, Parasitics and the ECO). The
+  same fit on top-r14 agrees within 2% in capacitance and 8% in resistance
+  per layer.
 - Mutants: top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20; the
   survivors and why the ports cannot see them are in the verification notes.
 

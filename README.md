@@ -96,7 +96,10 @@ Open and weak (`doc/release.rst` lists each with its figure):
   119,000: four tiles is the fewest that the plan's size analysis allows
   (plan, Size).
 - The flow's wire values at the top are fitted to sign-off's extraction of
-  an earlier layout (top-r10), with a loose resistance fit.
+  an earlier layout (top-r10). Fitted again on the release layout they
+  agree within 2% in capacitance and 8% in resistance on every layer, but
+  the resistance fit over single nets stays loose (10th to 90th percentile
+  -74% to +36%), since a net's resistor sum also holds its vias.
 
 ## Layout of the repository
 
