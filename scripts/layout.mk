@@ -124,6 +124,36 @@ check-current-drop-selftest:
 	@grep -e '^FAIL' -e '^current_density' $(CURRENT_SELFTEST)/drop/check.log
 	@echo "check-current-drop-selftest: the combined drop was refused"
 
+# SIGNAL CURRENT DENSITY
+# A bound on every signal net of the assembled design from its capacitance
+# in sign-off's slow SPEF, against the smallest DC limit of a signal route
+# (scripts/signal_em.tcl). The self-test multiplies every current by three,
+# which must take the worst nets over the limit.
+SIGNAL_EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+SIGNAL_EM_LOG ?= $(BUILD_DIR)/checks/signal_em.log
+SIGNAL_EM = SIGNAL_EM_SIGNOFF_DIR=$(SIGNAL_EM_SIGNOFF_DIR) \
+  SIGNAL_EM_TECH_LEF=$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+  sta -no_splash -exit $(PROJECT_DIR)/scripts/signal_em.tcl
+
+.PHONY: check-signal-em check-signal-em-selftest
+
+check-signal-em:
+	mkdir -p $(dir $(SIGNAL_EM_LOG))
+	$(SIGNAL_EM) > $(SIGNAL_EM_LOG) 2>&1 || { cat $(SIGNAL_EM_LOG); exit 1; }
+	grep -q '^PASS signal_em: ' $(SIGNAL_EM_LOG) || { cat $(SIGNAL_EM_LOG); exit 1; }
+	sed -n '/^limit\|^bound/p;/^worst nets/,$$p' $(SIGNAL_EM_LOG)
+
+check-signal-em-selftest:
+	mkdir -p $(dir $(SIGNAL_EM_LOG))
+	@if SIGNAL_EM_SCALE=3 $(SIGNAL_EM) > $(SIGNAL_EM_LOG:.log=_selftest.log) 2>&1; then \
+	  echo "check-signal-em-selftest: the check passed three times the currents"; exit 1; \
+	fi
+	@grep -q '^FAIL signal_em: .* [1-9][0-9]* over the limit' $(SIGNAL_EM_LOG:.log=_selftest.log) || \
+	  { echo "check-signal-em-selftest: the check failed for another reason"; \
+	    cat $(SIGNAL_EM_LOG:.log=_selftest.log); exit 1; }
+	@grep '^FAIL' $(SIGNAL_EM_LOG:.log=_selftest.log)
+	@echo "check-signal-em-selftest: three times the currents were refused"
+
 # STRICT ANTENNAS
 # The kit's deck takes a net with a diode anywhere on it as protected, even
 # where only a higher metal joins the diode, so the nets across a block's

@@ -114,6 +114,8 @@ step scan_in_false make check-scan-in-false
 step reset_x make check-reset-x
 step current_tile make check-current-tile
 step current_top make check-current-top
+step signal_em make check-signal-em
+step signal_em_selftest make check-signal-em-selftest
 step layout_tile make check-tile-final
 step layout_top make check-top-final
 step flat_timing make flat-timing
