@@ -117,7 +117,27 @@ Checks not run
 
 - The kit's extra DRC rules at the top: two of their decks ran over five
   hours on the top GDS. The tile runs them in full.
-- Density at either level, and metal fill: left to the chip.
-- Crosstalk, dynamic drop, electromigration and power at the slow and fast
-  corners.
+- Metal and active fill: left to the chip. The kit's density deck
+  (``make report-density``, run on the release build's GDS,
+  ``runs/excerpts/density_release.txt``) finds no layer over a maximum, and
+  without fill the global minimum of 35% is missed on Metal1 to Metal5 at
+  both levels (tile 32.5, 11.3, 18.8, 10.8 and 9.9%; top 28.2, 13.9, 22.0,
+  14.6 and 11.5%), on Activ at the top (32.5%) and on TopMetal1 at the top
+  (5.7% against 25%); 190 of the top's 800 um windows are under 25% on
+  Metal1 to Metal5.
+- Crosstalk with timing windows, which no timer on this machine computes.
+  The first-order bound of ``make report-crosstalk-bound`` (flat timing
+  with every coupling capacitance doubled on late paths and left out on
+  early ones, the common clock path credited) does not meet: on the release
+  build setup reads -2.424 ns at slow (the road buffer's head to an SRAM
+  address register) and hold -0.919 ns at slow and -0.429 ns at fast
+  (``runs/excerpts/crosstalk_bound_release.txt``). The bound takes every
+  neighbour of every net to switch against it at once, so it shows only
+  that crosstalk cannot be dismissed without that analysis.
+- Dynamic drop, and power at the slow and fast corners.
+- Electromigration under RMS or peak limits, which the technology LEF does
+  not give. The average current of every signal net is bounded against the
+  LEF's DC limits (``make check-signal-em``): on the release build the worst
+  net, ``head_entry[107]`` at 527 fF, reads 83.6 uA against 160 uA for the
+  narrowest Metal1 wire, with a full charge in every cycle at 1.32 V.
 - Capture in scan mode, which is not a mode of the sign-off.

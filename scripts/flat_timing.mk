@@ -61,6 +61,41 @@ flat-timing:
 	cat $(FLAT_DIR)/summary.txt
 	test $$(grep -c ' met$$' $(FLAT_DIR)/summary.txt) -eq $(words $(FLAT_RUNS))
 
+# CROSSTALK BOUND
+# A first-order bound on coupling, not a check with a limit: flat timing of
+# every mode and corner in which each late path (setup's data and launch
+# clock, hold's capture clock) sees every coupling capacitance of both
+# levels twice over, as if each neighbour switched against it, and each
+# early path (hold's data and launch clock, setup's capture clock) sees none,
+# as if each neighbour switched with it. The common part of the clock paths
+# is credited as in sign-off. The late SPEFs are copies of sign-off's with
+# the coupling capacitances doubled, since the timer takes a factor above 1
+# as 1. The target fails only when a run does not finish or a copy has no
+# coupling to double.
+XTALK_DIR = $(BUILD_DIR)/checks/crosstalk_bound
+XTALK_SIGNOFF = $(XTALK_DIR)/signoff_cc2
+XTALK_SPEFS = tf_top/parasitics/slow_1p08V_125C tf_top/parasitics/fast_1p32V_m40C \
+  tf_tile/parasitics/slow_1p08V_125C tf_tile/parasitics/fast_1p32V_m40C
+
+.PHONY: report-crosstalk-bound
+
+report-crosstalk-bound:
+	rm -rf $(XTALK_DIR)
+	mkdir -p $(XTALK_SIGNOFF)/tf_top/parasitics $(XTALK_SIGNOFF)/tf_tile/parasitics
+	ln -s $(BUILD_DIR)/signoff/tf_top/layout $(XTALK_SIGNOFF)/tf_top/layout
+	ln -s $(BUILD_DIR)/signoff/tf_tile/layout $(XTALK_SIGNOFF)/tf_tile/layout
+	for spef in $(XTALK_SPEFS); do \
+	  awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END)/ { cap = 0 } \
+	    cap && NF == 4 { $$4 = sprintf("%.9g", 2 * $$4); doubled++ } { print } \
+	    END { print "doubled " doubled > "/dev/stderr"; if (!doubled) exit 1 }' \
+	    $(BUILD_DIR)/signoff/$$spef.spef > $(XTALK_SIGNOFF)/$$spef.spef || exit 1; \
+	done
+	$(call flat_runs,$(XTALK_DIR),FLAT_NO_SPEF= FLAT_SIGNOFF_DIR=$(XTALK_SIGNOFF) FLAT_EARLY_SIGNOFF_DIR=$(BUILD_DIR)/signoff)
+	$(call flat_summary,$(XTALK_DIR))
+	rm -f $(XTALK_SIGNOFF)/*/parasitics/*.spef
+	cat $(XTALK_DIR)/summary.txt
+	test $$(grep -c -e ' met$$' -e ' violated$$' $(XTALK_DIR)/summary.txt) -eq $(words $(FLAT_RUNS))
+
 # SELF-TEST
 # Both cases must stop for their own reason. The second reads the netlists
 # with or without parasitics as FLAT_NO_SPEF says, so that it also runs

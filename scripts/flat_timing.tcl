@@ -64,11 +64,22 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   lappend libraries $lib_dir/${sram}_$sram_corner.lib
 }
 
-set signoff_dir $project/build/signoff
+set signoff_dir [setting FLAT_SIGNOFF_DIR $project/build/signoff]
+# Coupling capacitance is read as grounded capacitance times this factor, 1
+# as in sign-off. The crosstalk bound reads it at 0 (every neighbour
+# switching with the victim). The reader takes a factor above 1 as 1, so the
+# bound's doubled coupling comes from SPEFs written for it.
+set coupling [setting FLAT_COUPLING_FACTOR 1]
+if {![string is double -strict $coupling] || $coupling < 0 || $coupling > 1} {
+  fail "FLAT_COUPLING_FACTOR must be a number from 0 to 1"
+}
 set tile_netlist [setting FLAT_TILE_NETLIST $signoff_dir/tf_tile/layout/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST $signoff_dir/tf_top/layout/final.v]
 set tile_spef [setting FLAT_TILE_SPEF $signoff_dir/tf_tile/parasitics/$cell_corner.spef]
 set top_spef [setting FLAT_TOP_SPEF $signoff_dir/tf_top/parasitics/$cell_corner.spef]
+set early_dir [expr {[info exists ::env(FLAT_EARLY_SIGNOFF_DIR)] ? $::env(FLAT_EARLY_SIGNOFF_DIR) : ""}]
+set early_top_spef $early_dir/tf_top/parasitics/$cell_corner.spef
+set early_tile_spef $early_dir/tf_tile/parasitics/$cell_corner.spef
 set sdc [setting FLAT_SDC $project/constraints/tf_top_$mode.sdc]
 set tile_count [setting FLAT_TILES 4]
 set select_instance [setting SELECT_INSTANCE u_select]
@@ -76,6 +87,9 @@ set select_instance [setting SELECT_INSTANCE u_select]
 set inputs [concat $libraries [list $tile_netlist $top_netlist $sdc]]
 if {!$no_spef} {
   lappend inputs $top_spef $tile_spef
+  if {$early_dir ne ""} {
+    lappend inputs $early_top_spef $early_tile_spef
+  }
 }
 set missing 0
 foreach file $inputs {
@@ -124,60 +138,86 @@ if {$no_spef} {
   puts "flat_timing: FLAT_NO_SPEF is set, so no parasitics are read and the clocks stay ideal."
   puts "flat_timing: this run is for development and is not the flat timing check."
 } else {
-  strict "parasitics of tf_top" {
-    read_spef $top_spef
-  }
-  foreach tile $tiles {
-    strict "parasitics of $tile" [list read_spef -path $tile $tile_spef]
+  if {$early_dir eq ""} {
+    puts "flat_timing: coupling capacitance counted $coupling times"
+    strict "parasitics of tf_top" {
+      read_spef -coupling_reduction_factor $coupling $top_spef
+    }
+    foreach tile $tiles {
+      strict "parasitics of $tile" [list read_spef -coupling_reduction_factor $coupling -path $tile $tile_spef]
+    }
+  } else {
+    # Late paths read the SPEFs of FLAT_SIGNOFF_DIR, early paths those of
+    # FLAT_EARLY_SIGNOFF_DIR with their coupling left out: two named sets of
+    # parasitics, which one scene takes as its maximum and its minimum.
+    puts "flat_timing: late parasitics from $signoff_dir, early ones from $early_dir without coupling"
+    strict "late parasitics of tf_top" {
+      read_spef -name late $top_spef
+    }
+    strict "early parasitics of tf_top" {
+      read_spef -name early -coupling_reduction_factor 0 $early_top_spef
+    }
+    foreach tile $tiles {
+      strict "late parasitics of $tile" [list read_spef -name late -path $tile $tile_spef]
+      strict "early parasitics of $tile" [list read_spef -name early -coupling_reduction_factor 0 -path $tile $early_tile_spef]
+    }
+    strict "scene" {
+      define_scene split -mode default -liberty $libraries -spef_min early -spef_max late
+    }
   }
 
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found \d+ unannotated} $annotation]} {
-    fail "report_parasitic_annotation gave no count"
-  }
+  # Every set of parasitics read must annotate the design.
+  set parasitic_sets [expr {$early_dir eq "" ? [list ""] : [list late early]}]
+  foreach parasitic_set $parasitic_sets {
+    set name_option [expr {$parasitic_set eq "" ? {} : [list -name $parasitic_set]}]
+    sta::redirect_string_begin
+    report_parasitic_annotation {*}$name_option -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated} $annotation]} {
+      fail "report_parasitic_annotation gave no count"
+    }
 
-  # A tie cell that drives several tile outputs appears in the netlist as
-  # one net with assign statements, and the timer then finds the top's part
-  # of only one of them. Such constant nets, and drivers without a load, are
-  # counted apart because they carry no timing.
-  set unannotated {}
-  set constant 0
-  set unloaded 0
-  foreach line [split $annotation "\n"] {
-    if {![regexp {^ (\S+)$} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      lappend unannotated $name
-      continue
-    }
-    if {[get_property [get_cells -of_objects $pin] ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
-      incr constant
-      continue
-    }
-    set loads 0
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {[[$other instance] is_leaf] && [get_property $other direction] eq "input"} {
-        incr loads
+    # A tie cell that drives several tile outputs appears in the netlist as
+    # one net with assign statements, and the timer then finds the top's part
+    # of only one of them. Such constant nets, and drivers without a load, are
+    # counted apart because they carry no timing.
+    set unannotated {}
+    set constant 0
+    set unloaded 0
+    foreach line [split $annotation "\n"] {
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
       }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        lappend unannotated $name
+        continue
+      }
+      if {[get_property [get_cells -of_objects $pin] ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
+        incr constant
+        continue
+      }
+      set loads 0
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {[[$other instance] is_leaf] && [get_property $other direction] eq "input"} {
+          incr loads
+        }
+      }
+      $connected finish
+      if {!$loads} {
+        incr unloaded
+        continue
+      }
+      lappend unannotated $name
     }
-    $connected finish
-    if {!$loads} {
-      incr unloaded
-      continue
+    puts [join [regexp -all -line -inline {^Found.*$} $annotation] "\n"]
+    puts "flat_timing: not counted: $constant tie cell outputs, $unloaded drivers without a load"
+    if {[llength $unannotated]} {
+      puts [join [lrange $unannotated 0 40] "\n"]
+      fail "[llength $unannotated] drivers have no or partial parasitics"
     }
-    lappend unannotated $name
-  }
-  puts [join [regexp -all -line -inline {^Found.*$} $annotation] "\n"]
-  puts "flat_timing: not counted: $constant tie cell outputs, $unloaded drivers without a load"
-  if {[llength $unannotated]} {
-    puts [join [lrange $unannotated 0 40] "\n"]
-    fail "[llength $unannotated] drivers have no or partial parasitics"
   }
 }
 

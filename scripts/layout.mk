@@ -154,6 +154,36 @@ check-signal-em-selftest:
 	@grep '^FAIL' $(SIGNAL_EM_LOG:.log=_selftest.log)
 	@echo "check-signal-em-selftest: three times the currents were refused"
 
+# DENSITY
+# The kit's density deck on both levels' final GDS, as a report: fill is not
+# inserted at either level, so the global minimum densities are not met and
+# the target fails only when the deck gives no density table. The report
+# lists each layer's density and the rules that fail.
+DENSITY_DIR ?= $(BUILD_DIR)/checks/density
+DENSITY_THREADS ?= 2
+DENSITY_GDS_tf_tile = $(TILE_RESULTS)/6_final.gds
+DENSITY_GDS_tf_top = $(TOP_FINAL_RESULTS)/6_final.gds
+
+.PHONY: report-density
+
+report-density:
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	for level in tf_tile tf_top; do \
+	  gds=$$(case $$level in tf_tile) echo $(DENSITY_GDS_tf_tile);; tf_top) echo $(DENSITY_GDS_tf_top);; esac); \
+	  test -f $$gds || { echo "report-density: missing $$gds"; exit 1; }; \
+	  $(PYTHON_EXE) $(KIT_DECKS)/../run_drc.py --path=$$gds --topcell=$$level --run_dir=$(DENSITY_DIR)/$$level \
+	    --density_only --density_thr=$(DENSITY_THREADS) > $(DENSITY_DIR)/$$level.log 2>&1; \
+	  test $$(grep -c 'Density % =' $(DENSITY_DIR)/$$level.log) -ge 10 || \
+	    { echo "report-density: no density table for $$level"; tail -n 20 $(DENSITY_DIR)/$$level.log; exit 1; }; \
+	  { echo "$$level ($$gds)"; \
+	    grep 'Density % =' $(DENSITY_DIR)/$$level.log | sed 's/.*: //'; \
+	    grep -h -o "<category>[^<]*</category>" $(DENSITY_DIR)/$$level/*.lyrdb | sed "s/<[^>]*>//g; s/'//g" | sort | uniq -c | \
+	      awk '{ printf "%s%s x%s", (NR > 1 ? ", " : "failing rules: "), $$2, $$1 } END { print (NR ? "" : "failing rules: none") }'; \
+	    echo; } >> $(DENSITY_DIR)/summary.txt; \
+	done
+	cat $(DENSITY_DIR)/summary.txt
+
 # STRICT ANTENNAS
 # The kit's deck takes a net with a diode anywhere on it as protected, even
 # where only a higher metal joins the diode, so the nets across a block's
