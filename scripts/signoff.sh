@@ -93,11 +93,16 @@ build_step top_eco make top-eco NUM_CORES=$flow_jobs
 wait "$tile_lane"
 count tile_signoff
 
-# SIGN-OFF
-step top_signoff signoff run signoff/tf_top.toml -j "$jobs" --record
-
-# HAND-OFF VIEWS, from the databases that both runs judged
+# SIGN-OFF AND HAND-OFF VIEWS
+# The hand-off views are written from the netlists and SPEFs of the top's
+# sign-off run, and the top's sign-off holds the committed views equal to
+# the ones in build/handoff ([[rebuilt]]). On a clean build the first run
+# therefore finds no views and can pass at most as failed in rebuilt alone;
+# it is not counted, and the hand-off step refuses its database if anything
+# else failed. The recorded run then judges the top with the views in place.
+run_step top_signoff_first signoff run signoff/tf_top.toml -j "$jobs"
 step handoff make handoff HANDOFF_RUN="make signoff"
+step top_signoff signoff run signoff/tf_top.toml -j "$jobs" --record
 
 # OWN CHECKS
 # The strict antenna deck takes half an hour on the top; its runs share one

@@ -147,10 +147,13 @@ levels. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with the
 flows at 12 threads, repairs the routed top in its ECO stage
-(`make top-eco`), runs `signoff` on each with `--record` (the tile's beside
-the top's build), writes the hand-off set (`make handoff`) and runs the
-project's own checks (`doc/verification.rst`). It takes about three hours
-and runs outside CI. `SIGNOFF_FROM=STEP make signoff` starts at a step whose
+(`make top-eco`), runs `signoff` on the tile with `--record` beside the
+top's build, runs it on the top once to give the hand-off its netlists and
+SPEFs, writes the hand-off set (`make handoff`), runs it on the top again
+with `--record` and the hand-off views in place (the top's `[[rebuilt]]`
+entries compare them), and runs the project's own checks
+(`doc/verification.rst`). It takes about three and a half hours and runs
+outside CI. `SIGNOFF_FROM=STEP make signoff` starts at a step whose
 earlier results stand. A release then runs `signoff run --release` on each
 level, with its own `--out`, after `make handoff-update` has committed the
 hand-off views. Stages can
