@@ -229,7 +229,9 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - Both levels are built again from one commit. The README says which
        run passed on which layout, and lists flat timing as open until it
        meets.
-     - tile-r6 and top-r13 with their sign-off runs; ``make flat-timing``
+     - tile-r6 and top-r13 with their sign-off runs; ``make flat-timing``;
+       tile-r8 and top-r15, one ``make signoff`` from a clean checkout of
+       faf570b, with tile-s8 and top-s12
    * - 31
      - The top leads each tile clock by the tile tree's slow-corner
        latency, and nothing sets it for the fast corner. Flat hold on the

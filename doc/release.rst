@@ -12,9 +12,19 @@ The release runs of ``signoff`` were made at 6d24f1c on those layouts.
 Between f31156a and 6d24f1c no input of the tile's flow or of the top's
 base flow changed. 0bc9baa and 5b316dd change the ECO stage and
 ``scripts/signoff.sh``; the others change documents, records, the hand-off
-views with their ``[[rebuilt]]`` entries, and own checks. A single
-``make signoff`` from a clean checkout of the release commit has therefore
-not been run end to end; its parts were, as above.
+views with their ``[[rebuilt]]`` entries, and own checks.
+
+A single ``make signoff`` from a clean checkout of faf570b, with an empty
+build folder, rebuilt both levels in one run: tile-r8 and top-r15 equal
+tile-r7 and top-r14 byte for byte in their DEF, database, netlists and
+views, and their GDS files record by record apart from the dates that the
+stream writer sets. Its tile run tile-s8 ends in SIGNOFF PASS. Its top run
+top-s11 failed in ``rebuilt`` alone, because the script judged the top
+before writing the hand-off views that ``rebuilt`` compares; 46a6bfb judges
+the top once before the hand-off and once after it, and the recorded run
+top-s12, made with ``SIGNOFF_FROM=handoff`` at 46a6bfb on the same layouts,
+ends in SIGNOFF PASS (Release build, runs tile-r7 and top-r14, section One
+build from one commit).
 
 Three commits after 6d24f1c touch scripts, none of them a layout input:
 1a693e9 counts the ECO's antenna buffer in the size report (``make
@@ -89,8 +99,6 @@ modes, BIST and scan procedures, and what is left to the chip.
 Open items and misses
 ---------------------
 
-- A single ``make signoff`` from a clean checkout of the release commit was
-  not run end to end (see above).
 - Two top nets stand over the strict antenna deck's limit, ``ctx_data[63]``
   at 200.6 and ``g_const[1].u_sram/net29043`` at 200.4 against 200
   (``scripts/antenna_standing.txt``). Sign-off's antenna check passes both.

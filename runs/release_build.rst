@@ -100,3 +100,41 @@ Flat timing meets in all six runs: setup +0.110 ns at slow in func and mbist,
 hold +0.046 ns at fast, inside a tile (``excerpts/flat_timing_summary.txt``).
 The hand-off views agree with flat timing within 10 ps at every port group
 (``excerpts/handoff_views.txt``).
+
+One build from one commit
+-------------------------
+
+``make signoff`` ran once more in a clean checkout of faf570b with an empty
+build folder and the flows at 12 threads, from synthesis to the own checks
+in one run (3 h 33 min). It built tile-r8 and top-r15:
+
+===================== ============ =============================================
+step                  time         result
+===================== ============ =============================================
+tile build            24 min       tile-r8
+tile views            1 min        LEF with antenna areas, three Liberty views
+tile sign-off         38 min       tile-s8, SIGNOFF PASS (27 checks), beside
+                                   the top's build at 3 threads
+top build             81 min       top-r15 base
+top ECO               26 min       top-r15
+top sign-off          30 min       top-s11, SIGNOFF FAIL in ``rebuilt`` alone
+hand-off              4 min        views equal to ``handoff/``, byte for byte
+own checks            46 min       all passed, the strict antenna deck last
+===================== ============ =============================================
+
+The layouts are those of release 1.0: tile-r8's DEF, netlist, Liberty views
+and LEF, and top-r15's DEF, database and netlist at the base and after the
+ECO, equal tile-r7's and top-r14's byte for byte, and both GDS files equal
+them record by record apart from the dates that the stream writer sets
+(``scripts/probes/gds_compare.py``). The SPEFs of both sign-off runs differ
+only in their date lines. Flat timing, the views against flat timing and
+the strict antenna deck give the figures of the release build.
+
+top-s11 failed in ``rebuilt`` alone, because ``make signoff`` ran the top's
+sign-off before the hand-off step, so that the ``[[rebuilt]]`` entries found
+no ``build/handoff/*.lef``; the hand-off step needs that run's netlists and
+SPEFs. 46a6bfb runs the top's sign-off once before the hand-off, not
+counted, and once after it with ``--record``. The checkout was then brought
+to 46a6bfb, whose changes to faf570b touch no input of either level's flow,
+and ``SIGNOFF_FROM=handoff make signoff`` wrote the hand-off again and ran
+the recorded sign-off and the own checks on the same layouts.

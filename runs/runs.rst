@@ -211,3 +211,23 @@ corner), and their hold is the worst over the corners.
      - 0 (sign-off)
      - 715,295
      - ``release_build.rst``, ``signoff.rst``, ``hierarchy_timing.rst``
+   * - tile-r8
+     - tf_tile
+     - GDS, one ``make signoff`` from a clean checkout of faf570b (12 threads), sign-off tile-s8 (SIGNOFF PASS); DEF, netlist, views and LEF of tile-r7 byte for byte
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 829,408
+     - ``release_build.rst``, ``signoff.rst``
+   * - top-r15
+     - tf_top
+     - GDS and ECO, the same ``make signoff`` at faf570b, sign-off top-s11 (``rebuilt`` alone) and top-s12; DEF, database and netlist of top-r14 byte for byte
+     - +0.110 (sign-off)
+     - 0.000
+     - +0.082 (fast)
+     - 0
+     - 0 (sign-off)
+     - 715,295
+     - ``release_build.rst``, ``signoff.rst``

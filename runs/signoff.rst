@@ -221,3 +221,27 @@ placed cells                        35,181     35,229
 The drop of top-s9 is higher than top-s7's because sign-off now feeds the
 supply at the ends of the straps, where the chip can join them. Fed the
 same way, top-r13's 2.2 um straps read 2.91% (``excerpts/tf_top_ir_end_feed.txt``).
+
+One build from one commit
+-------------------------
+
+``make signoff`` ran in a clean checkout of faf570b with an empty build
+folder, from synthesis to the own checks, and built tile-r8 and top-r15,
+which equal the release build's layouts (``release_build.rst``). Its top
+run came before the hand-off step and failed in ``rebuilt`` alone; at
+46a6bfb, which orders the steps, ``SIGNOFF_FROM=handoff make signoff``
+wrote the hand-off again and made the recorded top run on the same layouts.
+
+============ ======== ====================== =========== ============================================
+run          level    layout                 verdict     failed checks
+============ ======== ====================== =========== ============================================
+tile-s8      tf_tile  tile-r8                PASS        none (27 checks)
+top-s11      tf_top   top-r15                FAIL        rebuilt: no ``build/handoff/*.lef`` yet
+top-s12      tf_top   top-r15                PASS        none (31 checks, rebuilt among them)
+============ ======== ====================== =========== ============================================
+
+The figures of tile-s8, top-s11 and top-s12 equal those of tile-s6 and
+top-s9, and
+``runs/signoff.csv``, which the three runs wrote again, is unchanged. The
+summaries are in ``excerpts/tf_tile_signoff_s8.txt``,
+``tf_top_signoff_s11.txt`` and ``tf_top_signoff_s12.txt``.

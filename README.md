@@ -36,9 +36,20 @@ run top-s8 had failed on one antenna net; no input of the tile's flow or of
 the top's base flow changed. `signoff run --release` ends in SIGNOFF PASS on
 `tf_tile` (tile-s7) and SIGNOFF PASS with 32 checks on `tf_top` (top-s10), and the
 recorded runs tile-s6 and top-s9 both end in SIGNOFF PASS
-(`runs/signoff.rst`). The RTL is frozen at 4f0873a. The figures below are
-from top-s9, tile-s6 and the own checks of the same build
-(`runs/release_build.rst`).
+(`runs/signoff.rst`). The RTL is frozen at 4f0873a.
+
+One `make signoff` from a clean checkout of faf570b then rebuilt both
+levels in a single run, with an empty build folder: tile-r8 and top-r15
+equal tile-r7 and top-r14 byte for byte (DEF, database, netlists, views;
+the GDS files record by record apart from their dates), and the hand-off
+views equal those in `handoff/`. tile-s8 ends in SIGNOFF PASS. The top's
+run in it, top-s11, failed in `rebuilt` alone, since the script judged the
+top before writing the hand-off views that `rebuilt` compares; 46a6bfb
+orders it, and the recorded run top-s12 on the same layouts ends in
+SIGNOFF PASS (`runs/release_build.rst`, One build from one commit). The
+figures below are from top-s9, tile-s6 and the own checks of the release
+build; tile-s8, top-s12 and the own checks of the one-commit build give the
+same figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -76,9 +87,6 @@ empty.
 
 Open and weak (`doc/release.rst` lists each with its figure):
 
-- A single `make signoff` from a clean checkout of the release commit was
-  not run end to end; the tile and the top's base were built at f31156a and
-  the top's ECO and later steps at 5b316dd.
 - The kit's stricter antenna deck leaves two top nets at 200.6 and 200.4
   against 200, which stand in `scripts/antenna_standing.txt`.
 - On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
