@@ -130,7 +130,9 @@ check-current-drop-selftest:
 # (scripts/signal_em.tcl). The self-test multiplies every current by three,
 # which must take the worst nets over the limit.
 SIGNAL_EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
-SIGNAL_EM_LOG ?= $(BUILD_DIR)/checks/signal_em.log
+# The logs have a folder of their own: make signoff writes each step's output
+# to build/checks/STEP.log, which these names must not share.
+SIGNAL_EM_LOG ?= $(BUILD_DIR)/checks/signal_em/check.log
 SIGNAL_EM = SIGNAL_EM_SIGNOFF_DIR=$(SIGNAL_EM_SIGNOFF_DIR) \
   SIGNAL_EM_TECH_LEF=$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
   sta -no_splash -exit $(PROJECT_DIR)/scripts/signal_em.tcl
