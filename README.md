@@ -66,7 +66,7 @@ same figures.
 | layers | tile Metal1-4, Metal5 straps; top Metal1-5, grid Metal5, TopMetal1, TopMetal2 | as specified | tile-s6, top-s9 |
 | clock slew, typical corner | 150 ps | top 85 ps, tile 80 ps | top-s9, tile-s6 |
 | static IR drop | 1% tile, 2% top, 3% per rail combined | tile 0.226%; top 0.682% with the supply at the strap ends, where the chip can join it; at a tile's worst rail 0.794% (VDD) and 0.888% (VSS) | tile-s6, top-s9, `check-current-top` |
-| current density | technology LEF limits | top: worst Metal1 pin 35.9%, TopMetal2 straps fed from one end 5.4%; tile: Metal5 straps fed from one end 62.6% of the LEF limits; signal nets: worst 52.2% of a 0.16 um Metal1 wire's DC limit, with a full charge every cycle at 1.32 V | `check-current-tile`, `check-current-top`, `check-signal-em` |
+| current density | technology LEF limits | top: worst Metal1 pin 37.5% (VDD; 35.9% on VSS), TopMetal2 straps fed from one end 5.4%; tile: Metal5 straps fed from one end 62.6% of the LEF limits; signal nets: worst 52.2% of a 0.16 um Metal1 wire's DC limit, with a full charge every cycle at 1.32 V | `check-current-tile`, `check-current-top`, `check-signal-em` |
 | power | (figure) | tile 31.6 mW with the workload; top 187.2 mW with the workload (tiles included), 229.1 mW with MBIST | tile-s6, top-s9, top-s9-mbist |
 | size | about 119,000 placed cells | about 188,000: four tiles of 38,163 and the top's 35,229, including buffers and the clock tree | tile-s6, top-s9 |
 | bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20 | top-s9, tile-s6 |
