@@ -23,7 +23,7 @@ top-s11 failed in ``rebuilt`` alone, because the script judged the top
 before writing the hand-off views that ``rebuilt`` compares; 46a6bfb judges
 the top once before the hand-off and once after it, and the recorded run
 top-s12, made with ``SIGNOFF_FROM=handoff`` at 46a6bfb on the same layouts,
-ends in SIGNOFF PASS (Release build, runs tile-r7 and top-r14, section One
+ends in SIGNOFF PASS, and so do the release runs tile-s9 and top-s13 there (Release build, runs tile-r7 and top-r14, section One
 build from one commit).
 
 Three commits after 6d24f1c touch scripts, none of them a layout input:

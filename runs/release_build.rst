@@ -138,3 +138,14 @@ counted, and once after it with ``--record``. The checkout was then brought
 to 46a6bfb, whose changes to faf570b touch no input of either level's flow,
 and ``SIGNOFF_FROM=handoff make signoff`` wrote the hand-off again and ran
 the recorded sign-off and the own checks on the same layouts.
+
+In that second run the hand-off, top-s12 (SIGNOFF PASS, 31 checks) and 16
+of the 17 own checks passed. The strict antenna deck's results of the first
+run were reused by its make target, since the GDS files had not changed.
+The new ``check-signal-em-selftest`` failed: its log was the file to which
+``make signoff`` writes the step's own output, so the self-test read a log
+that was being overwritten. 75335cf gives the check's logs a folder of
+their own, and both targets then passed by hand on the same build.
+``signoff run --release`` on the same layouts at 46a6bfb ends in SIGNOFF
+PASS on both levels: tile-s9 with 28 checks and top-s13 with 32, ``rebuilt``
+and ``record`` among them.

@@ -213,7 +213,7 @@ corner), and their hold is the worst over the corners.
      - ``release_build.rst``, ``signoff.rst``, ``hierarchy_timing.rst``
    * - tile-r8
      - tf_tile
-     - GDS, one ``make signoff`` from a clean checkout of faf570b (12 threads), sign-off tile-s8 (SIGNOFF PASS); DEF, netlist, views and LEF of tile-r7 byte for byte
+     - GDS, one ``make signoff`` from a clean checkout of faf570b (12 threads), sign-off tile-s8 and tile-s9 (release, SIGNOFF PASS); DEF, netlist, views and LEF of tile-r7 byte for byte
      - +0.288 (sign-off)
      - 0.000
      - +0.040 (fast)
@@ -223,7 +223,7 @@ corner), and their hold is the worst over the corners.
      - ``release_build.rst``, ``signoff.rst``
    * - top-r15
      - tf_top
-     - GDS and ECO, the same ``make signoff`` at faf570b, sign-off top-s11 (``rebuilt`` alone) and top-s12; DEF, database and netlist of top-r14 byte for byte
+     - GDS and ECO, the same ``make signoff`` at faf570b, sign-off top-s11 (``rebuilt`` alone), top-s12 and top-s13 (release, SIGNOFF PASS); DEF, database and netlist of top-r14 byte for byte
      - +0.110 (sign-off)
      - 0.000
      - +0.082 (fast)

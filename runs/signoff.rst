@@ -238,10 +238,15 @@ run          level    layout                 verdict     failed checks
 tile-s8      tf_tile  tile-r8                PASS        none (27 checks)
 top-s11      tf_top   top-r15                FAIL        rebuilt: no ``build/handoff/*.lef`` yet
 top-s12      tf_top   top-r15                PASS        none (31 checks, rebuilt among them)
+tile-s9      tf_tile  tile-r8                PASS        none, ``--release`` (28 checks)
+top-s13      tf_top   top-r15                PASS        none, ``--release`` (32 checks)
 ============ ======== ====================== =========== ============================================
 
 The figures of tile-s8, top-s11 and top-s12 equal those of tile-s6 and
 top-s9, and
 ``runs/signoff.csv``, which the three runs wrote again, is unchanged. The
 summaries are in ``excerpts/tf_tile_signoff_s8.txt``,
-``tf_top_signoff_s11.txt`` and ``tf_top_signoff_s12.txt``.
+``tf_top_signoff_s11.txt`` and ``tf_top_signoff_s12.txt``. The release runs
+tile-s9 and top-s13 were made at 46a6bfb in the same checkout, each with
+its own ``--out``, and compared their figures with the record
+(``tf_tile_signoff_s9_release.txt``, ``tf_top_signoff_s13_release.txt``).

@@ -46,7 +46,9 @@ views equal those in `handoff/`. tile-s8 ends in SIGNOFF PASS. The top's
 run in it, top-s11, failed in `rebuilt` alone, since the script judged the
 top before writing the hand-off views that `rebuilt` compares; 46a6bfb
 orders it, and the recorded run top-s12 on the same layouts ends in
-SIGNOFF PASS (`runs/release_build.rst`, One build from one commit). The
+SIGNOFF PASS, as do the release runs tile-s9 and top-s13 (`signoff run
+--release`, 28 and 32 checks) at 46a6bfb (`runs/release_build.rst`, One
+build from one commit). The
 figures below are from top-s9, tile-s6 and the own checks of the release
 build; tile-s8, top-s12 and the own checks of the one-commit build give the
 same figures.
