@@ -23,8 +23,9 @@ top-s11 failed in ``rebuilt`` alone, because the script judged the top
 before writing the hand-off views that ``rebuilt`` compares; 46a6bfb judges
 the top once before the hand-off and once after it, and the recorded run
 top-s12, made with ``SIGNOFF_FROM=handoff`` at 46a6bfb on the same layouts,
-ends in SIGNOFF PASS, and so do the release runs tile-s9 and top-s13 there (Release build, runs tile-r7 and top-r14, section One
-build from one commit).
+ends in SIGNOFF PASS, and so do the release runs tile-s9 and top-s13 there
+(Release build, runs tile-r7 and top-r14, section One build from one
+commit).
 
 Three commits after 6d24f1c touch scripts, none of them a layout input:
 1a693e9 counts the ECO's antenna buffer in the size report (``make
@@ -117,6 +118,10 @@ Open items and misses
   top-r10, with a loose resistance fit (plan, Parasitics and the ECO). The
   same fit on top-r14 agrees within 2% in capacitance and 8% in resistance
   per layer.
+- The ECO's diode rounds (``repair_antennas -allow_congestion``) still
+  write a congestion report with a garbled file name into the checkout's
+  root; the one-commit build left one there. 1a693e9 named only the report
+  of the antenna buffer step. The file has no effect on the layout.
 - Mutants: top 26 of 30 and 19 of 20, tile 29 of 30 and 18 of 20; the
   survivors and why the ports cannot see them are in the verification notes.
 
