@@ -100,6 +100,9 @@ modes, BIST and scan procedures, and what is left to the chip.
 Open items and misses
 ---------------------
 
+- The one-commit build ran ``make signoff`` at faf570b and, after the
+  script's order was fixed, continued from the hand-off step at 46a6bfb.
+  The fixed script has not yet run end to end from a clean checkout.
 - Two top nets stand over the strict antenna deck's limit, ``ctx_data[63]``
   at 200.6 and ``g_const[1].u_sram/net29043`` at 200.4 against 200
   (``scripts/antenna_standing.txt``). Sign-off's antenna check passes both.

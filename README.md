@@ -38,17 +38,16 @@ the top's base flow changed. `signoff run --release` ends in SIGNOFF PASS on
 recorded runs tile-s6 and top-s9 both end in SIGNOFF PASS
 (`runs/signoff.rst`). The RTL is frozen at 4f0873a.
 
-One `make signoff` from a clean checkout of faf570b then rebuilt both
-levels in a single run, with an empty build folder: tile-r8 and top-r15
-equal tile-r7 and top-r14 byte for byte (DEF, database, netlists, views;
-the GDS files record by record apart from their dates), and the hand-off
-views equal those in `handoff/`. tile-s8 ends in SIGNOFF PASS. The top's
-run in it, top-s11, failed in `rebuilt` alone, since the script judged the
-top before writing the hand-off views that `rebuilt` compares; 46a6bfb
-orders it, and the recorded run top-s12 on the same layouts ends in
-SIGNOFF PASS, as do the release runs tile-s9 and top-s13 (`signoff run
---release`, 28 and 32 checks) at 46a6bfb (`runs/release_build.rst`, One
-build from one commit). The
+One `make signoff` from a clean checkout of faf570b then rebuilt both levels
+in a single run, with an empty build folder: tile-r8 and top-r15 equal
+tile-r7 and top-r14 byte for byte (DEF, database, netlists, views; the GDS
+files record by record apart from their dates), and the hand-off views equal
+those in `handoff/`. tile-s8 ends in SIGNOFF PASS. The top's run in it,
+top-s11, failed in `rebuilt` alone, since the script judged the top before
+writing the hand-off views that `rebuilt` compares; 46a6bfb orders it, and
+the recorded run top-s12 on the same layouts ends in SIGNOFF PASS, as do the
+release runs tile-s9 and top-s13 (`signoff run --release`, 28 and 32 checks)
+at 46a6bfb (`runs/release_build.rst`, One build from one commit). The
 figures below are from top-s9, tile-s6 and the own checks of the release
 build; tile-s8, top-s12 and the own checks of the one-commit build give the
 same figures.
@@ -88,6 +87,11 @@ the hierarchy (`make reports`, `runs/reports.rst`). `signoff/pending` is
 empty.
 
 Open and weak (`doc/release.rst` lists each with its figure):
+
+- The one-commit build ran `make signoff` at faf570b and, after the script
+  order was fixed, continued from the hand-off step at 46a6bfb; the fixed
+  script has not yet run end to end from a clean checkout (about three and
+  a half hours).
 
 - The kit's stricter antenna deck leaves two top nets at 200.6 and 200.4
   against 200, which stand in `scripts/antenna_standing.txt`.
