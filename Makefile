@@ -66,7 +66,9 @@ tile-final:
 # The flow's abstract has no antenna values, so the top could not judge a
 # net that crosses the tile's edge: each signal pin gets the gate and
 # diffusion areas of the cells on its net in the tile's layout, and the
-# top's antenna repair and sign-off then count them.
+# top's antenna repair and sign-off then count them. The mean clock arrival
+# at the port registers, at both corners, sets how early the top clocks the
+# tile (tf_tile_clock.txt).
 TILE_ABSTRACT_STAGE ?= 6_final
 
 tile-abstract:
@@ -83,6 +85,16 @@ tile-abstract:
 	  $(TILE_RESULTS)/tf_tile_abstract.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
 	  $(TILE_RESULTS)/tf_tile.lef > $(TILE_WORK)/logs/antenna_areas.log 2>&1 || { cat $(TILE_WORK)/logs/antenna_areas.log; exit 1; }
 	tail -n 1 $(TILE_WORK)/logs/antenna_areas.log
+	rm -f $(TILE_RESULTS)/tf_tile_clock.txt
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) TILE_CORNER=$$corner \
+	  TILE_ODB=$(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb TILE_SPEF=$(TILE_RESULTS)/6_abstract.spef \
+	  TILE_SDC=$(TILE_RESULTS)/6_abstract.sdc \
+	  openroad -exit -no_splash -threads 2 $(PROJECT_DIR)/scripts/clock/tile_latency.tcl \
+	    > $(TILE_WORK)/logs/tile_latency_$$corner.log 2>&1 || { tail $(TILE_WORK)/logs/tile_latency_$$corner.log; exit 1; }; \
+	  grep '^tile_latency ' $(TILE_WORK)/logs/tile_latency_$$corner.log >> $(TILE_RESULTS)/tf_tile_clock.txt || exit 1; \
+	done
+	cat $(TILE_RESULTS)/tf_tile_clock.txt
 	ls -l $(TILE_RESULTS)/tf_tile.lef $(TILE_RESULTS)/tf_tile_*.lib
 
 clean-tile:

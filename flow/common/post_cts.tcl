@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/clock_fanout.tcl
+
 # Port budgets are taken from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.
 set ::clock_tree_built 1

@@ -52,8 +52,14 @@ export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/stitch.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Leaves of at most eight sinks on sg13g2_buf_2, trunks of sg13g2_buf_4 every
+# 300 um and an sg13g2_buf_8 root (plan, Clock tree). Left to infer them the
+# builder takes sg13g2_buf_16 at every level and pads branches with dummy
+# loads, which cost 7 mW of the tile's 11.6 mW of clock power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 300 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -101,8 +101,15 @@ export SLEW_MARGIN = 15
 # macro clock pins are given their arrivals after the tree instead.
 # The clock nets keep the default rule: with double spacing on them global
 # routing looped for over 120 rounds, taking the rule off a few nets a time.
+# The leaves are the tile's, the trunk sg13g2_buf_8 every 500 um across the
+# top's 6.7 mm (plan, Clock tree). The first net of a gated branch can get
+# more than eight loads, which clock_fanout.tcl splits, and clock_slew.tcl
+# sizes up the drivers of nets that read over the slew limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -no_insertion_delay -apply_ndr none
+  -sink_clustering_max_diameter 50 -distance_between_buffers 500 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load \
+  -no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Macro clock leads. The SRAM's input hold is up to 1.02 ns at the slow
@@ -111,10 +118,10 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # of top-r12 (2,153 in all), and 1.2 ns left 12 on top-r13 (1,408 in all).
 # The address and data paths into the SRAMs had 5.0 ns of setup slack,
 # which the lead shortens by as much as it gives the read paths (1.4 ns).
-# The tile's lead is its own clock latency at the slow corner (tile
-# sign-off run, clock_latency_ns).
+# The tile's lead is the mean clock arrival at its port registers, which its
+# abstract step writes for the slow and fast corners.
 export MACRO_CLOCK_LEAD_SRAM = 1.2
-export MACRO_CLOCK_LEAD_TILE = 1.9
+export MACRO_CLOCK_LEAD_TILE_FILE = $(TILE_VIEWS)/tf_tile_clock.txt
 # Longest clock wire without a buffer, after the tree (macro_clocks.tcl).
 export TOP_CLOCK_MAX_WIRE_UM = 500
 export FLOW_SDC = $(SDC_FILE)

@@ -5,7 +5,7 @@
 # until its registers meet the mean of the ungated ones. Each SRAM is clocked
 # MACRO_CLOCK_LEAD_SRAM early, which covers most of its input hold (0.74 to
 # 1.02 ns at the slow corner) and gives the time to its read paths, and each
-# tile early by its own latency (MACRO_CLOCK_LEAD_TILE) so that its registers
+# tile early by its own latency (MACRO_CLOCK_LEAD_TILE_FILE) so that its registers
 # line up with the top's. A pin goes to the upstream net whose arrival comes
 # nearest its target, and the longer wires are then buffered again.
 set_propagated_clock [all_clocks]
@@ -108,6 +108,24 @@ proc macro_clock_move {iterm pin target} {
   return 1
 }
 
+# TILE LEAD
+# The mean clock arrival at the tile's port registers, from its routed
+# database, at the slow corner. The fast corner's is logged beside it.
+set lead_file [open $::env(MACRO_CLOCK_LEAD_TILE_FILE)]
+set tile_latency [dict create]
+foreach line [split [read $lead_file] "\n"] {
+  if {[regexp {^tile_latency (slow|fast) ([0-9.]+) [0-9]+$} $line -> corner value]} {
+    dict set tile_latency $corner $value
+  }
+}
+close $lead_file
+if {[dict size $tile_latency] != 2} {
+  error "$::env(MACRO_CLOCK_LEAD_TILE_FILE) lacks the slow or fast tile latency"
+}
+set tile_lead [dict get $tile_latency slow]
+puts [format "Tile lead %.3f ns (tile latency %.3f ns slow, %.3f ns fast)" $tile_lead \
+  [dict get $tile_latency slow] [dict get $tile_latency fast]]
+
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -145,7 +163,7 @@ macro_clock_report "Macro clock arrivals from the tree builder (slow corner)" \
   [concat $sram_pins $tile_pins] $register_mean
 
 set moved 0
-foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $::env(MACRO_CLOCK_LEAD_TILE)] {
+foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $tile_lead] {
   set target [expr {$register_mean - $lead}]
   foreach pin $pins {
     incr moved [macro_clock_move [sta::sta_to_db_pin $pin] $pin $target]
@@ -193,7 +211,10 @@ puts "Lockup latches moved to a leaf net: $moved"
 estimate_parasitics -placement
 # The stock length (1,388 um, from the Liberty slew) left a leaf net 2 mm
 # wide in the road input block at 328 ps of slew at the typical corner,
-# against the clock slew limit of 150 ps.
+# against the clock slew limit of 150 ps. Left free, the repair takes
+# sg13g2_buf_16, twice the internal power of sg13g2_buf_8 with no need for
+# its drive on these wires.
+set_dont_use sg13g2_buf_16
 repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE_UM)
 estimate_parasitics -placement
 sta::worst_slack -max
@@ -291,7 +312,7 @@ foreach gate $gates {
   set target [expr {$register_mean - ($mean - $gate_arrival)}]
   incr moved [macro_clock_second_move [$gate findITerm CLK] $gate_pin $target]
 }
-foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $::env(MACRO_CLOCK_LEAD_TILE)] {
+foreach {pins lead} [list $sram_pins $::env(MACRO_CLOCK_LEAD_SRAM) $tile_pins $tile_lead] {
   set target [expr {$register_mean - $lead}]
   foreach pin $pins {
     incr moved [macro_clock_second_move [sta::sta_to_db_pin $pin] $pin $target]
@@ -301,6 +322,7 @@ puts "Second pass: pins moved $moved, repeaters taken out [macro_clock_remove_da
 
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE_UM)
+unset_dont_use sg13g2_buf_16
 estimate_parasitics -placement
 sta::worst_slack -max
 puts [format "After the second pass: ungated registers %.3f ns, gated ones %.3f ns" \

@@ -1,4 +1,6 @@
+source $::env(PROJECT_DIR)/flow/common/clock_fanout.tcl
 source $::env(PROJECT_DIR)/flow/tf_top/macro_clocks.tcl
+source $::env(PROJECT_DIR)/flow/tf_top/clock_slew.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
