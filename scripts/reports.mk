@@ -1,7 +1,8 @@
 # REPORTS
 # The clock tree report takes its inputs as flat timing does (FLAT_*), the
 # scan and gating reports the sign-off netlists or REPORT_TILE_NETLIST and
-# REPORT_TOP_NETLIST, and the size report the flow's databases.
+# REPORT_TOP_NETLIST, the size report the flow's databases, and the power
+# report sign-off's power tables and databases (POWER_SIGNOFF_DIR).
 REPORTS_DIR ?= $(BUILD_DIR)/reports
 REPORT_TIMEOUT ?= 3600
 REPORT_STA = timeout $(REPORT_TIMEOUT) sta -no_splash -threads 1 -exit
@@ -9,12 +10,14 @@ REPORT_LEVELS = tf_tile tf_top
 REPORT_SCRIPTS = $(PROJECT_DIR)/scripts/reports
 
 .PHONY: reports reports-selftest
-.PHONY: report-clock-tree report-scan report-gating report-size
-.PHONY: report-clock-tree-selftest report-scan-selftest report-gating-selftest report-size-selftest
+.PHONY: report-clock-tree report-scan report-gating report-size report-power
+.PHONY: report-clock-tree-selftest report-scan-selftest report-gating-selftest report-size-selftest \
+  report-power-selftest
 
-reports: report-clock-tree report-scan report-gating report-size
+reports: report-clock-tree report-scan report-gating report-size report-power
 
-reports-selftest: report-clock-tree-selftest report-scan-selftest report-gating-selftest report-size-selftest
+reports-selftest: report-clock-tree-selftest report-scan-selftest report-gating-selftest report-size-selftest \
+  report-power-selftest
 
 # A run passes when its log ends in its own result line. $(1) script,
 # $(2) folder, $(3) log name, $(4) result prefix, $(5) environment.
@@ -157,3 +160,59 @@ report-size-selftest:
 	@$(call report_refused,$(SIZE_KINDS_SELFTEST) final=$(SIZE_REPORT_SELFTEST)/stray.tsv,$(SIZE_REPORT_SELFTEST)/stray.log,'match no kind.*final: stray_cell')
 	@$(call report_refused,$(SIZE_KINDS_SELFTEST) final=$(SIZE_REPORT_SELFTEST)/cut.tsv,$(SIZE_REPORT_SELFTEST)/cut.log,'unparsed line')
 	@echo "$@: the stray cell and the cut line were refused"
+
+# POWER
+# The cells of each sign-off database are sorted by their place on the clock
+# network, and power_table.py splits sign-off's power table by them. The
+# top's tiles count with the tile's own run, as in sign-off.
+POWER_REPORT_DIR = $(REPORTS_DIR)/power
+POWER_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+POWER_LIBERTY ?= $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_DUMP = timeout $(REPORT_TIMEOUT) openroad -no_splash -threads 1 -exit $(REPORT_SCRIPTS)/power_classes.tcl
+POWER_TABLE = timeout $(REPORT_TIMEOUT) python3 $(REPORT_SCRIPTS)/power_table.py
+
+# $(1) level, $(2) folder for the dump and the log.
+define power_level
+POWER_ODB=$(POWER_SIGNOFF_DIR)/$(1)/layout/final.odb POWER_LIBERTY=$(POWER_LIBERTY) \
+  POWER_OUT=$(2)/$(1)_cells.tsv $(POWER_DUMP) > $(2)/$(1).log 2>&1 && \
+$(POWER_TABLE) --level $(1) --table $(POWER_SIGNOFF_DIR)/$(1)/power/instances.tsv --dump $(2)/$(1)_cells.tsv \
+  --report $(POWER_SIGNOFF_DIR)/$(1)/report.json --tile-report $(POWER_SIGNOFF_DIR)/tf_tile/report.json \
+  >> $(2)/$(1).log 2>&1 || \
+  { tail -n 20 $(2)/$(1).log; echo "report_power $(1): failed, see $(2)/$(1).log"; exit 1; }; \
+tail -n 1 $(2)/$(1).log | grep -q "^report_power $(1): " || \
+  { tail -n 20 $(2)/$(1).log; echo "report_power $(1): no result line in $(2)/$(1).log"; exit 1; }
+endef
+
+report-power:
+	rm -rf $(POWER_REPORT_DIR)
+	mkdir -p $(POWER_REPORT_DIR)
+	for level in $(REPORT_LEVELS); do \
+	  $(call power_level,$${level},$(POWER_REPORT_DIR)); \
+	  sed -n '/^Power of/,$$p' $(POWER_REPORT_DIR)/$$level.log > $(POWER_REPORT_DIR)/$$level.txt; \
+	done
+	for level in $(REPORT_LEVELS); do cat $(POWER_REPORT_DIR)/$$level.txt; echo; done
+
+# Copies of the tile's table with a cut line, a text field, a negative
+# value, a dropped row and a missing column.
+POWER_SELFTEST = $(REPORTS_DIR)/selftest/power
+POWER_SELFTEST_TABLE = $(POWER_SIGNOFF_DIR)/tf_tile/power/instances.tsv
+POWER_TABLE_SELFTEST = $(POWER_TABLE) --level tf_tile --dump $(POWER_SELFTEST)/tf_tile_cells.tsv \
+  --report $(POWER_SIGNOFF_DIR)/tf_tile/report.json --table
+
+report-power-selftest:
+	rm -rf $(POWER_SELFTEST)
+	mkdir -p $(POWER_SELFTEST)
+	POWER_ODB=$(POWER_SIGNOFF_DIR)/tf_tile/layout/final.odb POWER_LIBERTY=$(POWER_LIBERTY) \
+	  POWER_OUT=$(POWER_SELFTEST)/tf_tile_cells.tsv $(POWER_DUMP) > $(POWER_SELFTEST)/dump.log 2>&1 || \
+	  { tail -n 5 $(POWER_SELFTEST)/dump.log; exit 1; }
+	awk -F'\t' -v OFS='\t' 'NR == 3 { NF = 3 } 1' $(POWER_SELFTEST_TABLE) > $(POWER_SELFTEST)/cut.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 4 { $$4 = "n/a" } 1' $(POWER_SELFTEST_TABLE) > $(POWER_SELFTEST)/text.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 5 { $$5 = "-1e-9" } 1' $(POWER_SELFTEST_TABLE) > $(POWER_SELFTEST)/negative.tsv
+	awk 'NR != 2' $(POWER_SELFTEST_TABLE) > $(POWER_SELFTEST)/dropped.tsv
+	cut -f 1-4,6 $(POWER_SELFTEST_TABLE) > $(POWER_SELFTEST)/column.tsv
+	@$(call report_refused,$(POWER_TABLE_SELFTEST) $(POWER_SELFTEST)/cut.tsv,$(POWER_SELFTEST)/cut.log,'^FAIL .*line 3: unparsed line')
+	@$(call report_refused,$(POWER_TABLE_SELFTEST) $(POWER_SELFTEST)/text.tsv,$(POWER_SELFTEST)/text.log,"^FAIL .*line 4: switching_w 'n/a' is not a number")
+	@$(call report_refused,$(POWER_TABLE_SELFTEST) $(POWER_SELFTEST)/negative.tsv,$(POWER_SELFTEST)/negative.log,'^FAIL .*line 5: leakage_w -1e-9 is negative')
+	@$(call report_refused,$(POWER_TABLE_SELFTEST) $(POWER_SELFTEST)/dropped.tsv,$(POWER_SELFTEST)/dropped.log,'^FAIL .*is in the database but not in the table')
+	@$(call report_refused,$(POWER_TABLE_SELFTEST) $(POWER_SELFTEST)/column.tsv,$(POWER_SELFTEST)/column.log,"^FAIL .*missing \['leakage_w'\]")
+	@echo "$@: the cut line, the text field, the negative value, the dropped row and the missing column were refused"
