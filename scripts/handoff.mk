@@ -34,7 +34,7 @@ HANDOFF_SIGNED = \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_RESULTS)/tf_tile_$(corner).lib) \
   --signed $(HANDOFF_SIGNOFF)/tf_tile/report.json $(HANDOFF_TILE_RESULTS)/6_final.odb
 
-.PHONY: handoff handoff-views handoff-update handoff-check handoff-check-selftest
+.PHONY: handoff handoff-views handoff-manifest handoff-update handoff-check handoff-check-selftest
 
 handoff:
 	python3 $(HANDOFF_SCRIPTS)/manifest.py check --root $(PROJECT_DIR) $(HANDOFF_SIGNED) $(if $(HANDOFF_UNSIGNED),--unsigned)
@@ -44,6 +44,30 @@ handoff:
 	for entry in $(HANDOFF_LARGE); do \
 	  mkdir -p $$(dirname $(HANDOFF_DIR)/$${entry%%:*}) && cp $${entry#*:} $(HANDOFF_DIR)/$${entry%%:*} || exit 1; \
 	done
+	python3 $(HANDOFF_SCRIPTS)/manifest.py write --root $(PROJECT_DIR) $(HANDOFF_SIGNED) \
+	  --folder $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --output $(HANDOFF_DIR)/manifest.txt \
+	  $(foreach view,$(HANDOFF_TEXT),--entry $(view) -) \
+	  $(foreach entry,$(HANDOFF_LARGE),--entry $(subst :, ,$(entry)))
+	cat $(HANDOFF_DIR)/manifest.txt
+
+# SIGNED MANIFEST
+# make signoff writes the views from a parasitics-only run of the top, whose
+# report cannot sign them, ahead of the recorded run that judges them. Once
+# that run has passed, its netlists and SPEFs must equal the copies the views
+# were made from (a SPEF but for its date line). They are copied again and
+# the manifest is written against the recorded runs.
+handoff-manifest:
+	python3 $(HANDOFF_SCRIPTS)/manifest.py check --root $(PROJECT_DIR) $(HANDOFF_SIGNED)
+	test -f $(HANDOFF_DIR)/manifest.txt
+	for entry in $(HANDOFF_LARGE); do \
+	  name=$${entry%%:*}; source=$${entry#*:}; \
+	  grep -av '^\*DATE' $(HANDOFF_DIR)/$$name > $(HANDOFF_WORK)/manifest_old || exit 1; \
+	  grep -av '^\*DATE' $$source > $(HANDOFF_WORK)/manifest_new || exit 1; \
+	  cmp -s $(HANDOFF_WORK)/manifest_old $(HANDOFF_WORK)/manifest_new || \
+	    { echo "handoff-manifest: $$name differs from $$source"; exit 1; }; \
+	  cp $$source $(HANDOFF_DIR)/$$name || exit 1; \
+	done
+	rm -f $(HANDOFF_WORK)/manifest_old $(HANDOFF_WORK)/manifest_new
 	python3 $(HANDOFF_SCRIPTS)/manifest.py write --root $(PROJECT_DIR) $(HANDOFF_SIGNED) \
 	  --folder $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --output $(HANDOFF_DIR)/manifest.txt \
 	  $(foreach view,$(HANDOFF_TEXT),--entry $(view) -) \

@@ -95,14 +95,19 @@ count tile_signoff
 
 # SIGN-OFF AND HAND-OFF VIEWS
 # The hand-off views are written from the netlists and SPEFs of the top's
-# sign-off run, and the top's sign-off holds the committed views equal to
-# the ones in build/handoff ([[rebuilt]]). On a clean build the first run
-# therefore finds no views and can pass at most as failed in rebuilt alone;
-# it is not counted, and the hand-off step refuses its database if anything
-# else failed. The recorded run then judges the top with the views in place.
-run_step top_signoff_first signoff run signoff/tf_top.toml -j "$jobs"
-step handoff make handoff HANDOFF_RUN="make signoff"
+# sign-off, and the top's sign-off holds the committed views equal to the
+# ones in build/handoff ([[rebuilt]]). A parasitics-only run of the top, in a
+# folder of its own beside the tile's recorded run, gives the views their
+# inputs. The recorded run then judges the top with the views in place, and
+# the manifest is written again against it.
+views=$PWD/build/signoff_views
+rm -rf "$views"
+mkdir -p "$views"
+ln -s ../signoff/tf_tile "$views/tf_tile"
+step top_views_signoff signoff run signoff/tf_top.toml -j "$jobs" --only parasitics --out "$views/tf_top"
+step handoff make handoff HANDOFF_RUN="make signoff" HANDOFF_SIGNOFF="$views" HANDOFF_UNSIGNED=1
 step top_signoff signoff run signoff/tf_top.toml -j "$jobs" --record
+step handoff_manifest make handoff-manifest HANDOFF_RUN="make signoff"
 
 # OWN CHECKS
 # The strict antenna deck takes half an hour on the top; its runs share one
@@ -128,6 +133,7 @@ step view_compare make view-compare
 step handoff_check make handoff-check
 step chi2_latency make check-chi2-latency-selftest
 step reports make reports
+step power_report_selftest make report-power-selftest
 wait "$antenna_lane"
 count antenna_strict_selftest
 count antenna_strict_tile
