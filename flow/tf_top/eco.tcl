@@ -230,6 +230,11 @@ eco_detailed_route
 # The global router holds the congested routes of the ECO, and without
 # -allow_congestion it marks the guides of the nets it gives diodes as
 # congested, which the router refuses (DRT-0352).
+# The router keeps the congestion report's name as a pointer into the Tcl
+# value that last gave it, which is gone by now, so the rounds wrote their
+# report to a garbled name in the working folder. A global holds this one.
+set ::eco_diode_congestion_report $::env(REPORTS_DIR)/congestion_eco_diodes.rpt
+grt::set_congestion_report_file $::eco_diode_congestion_report
 set round 0
 while {[check_antennas] && $round < 5} {
   repair_antennas -allow_congestion
