@@ -52,14 +52,15 @@ export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/stitch.tcl
 
 # CLOCK TREE
-# Leaves of at most eight sinks on sg13g2_buf_2, trunks of sg13g2_buf_4 every
-# 300 um and an sg13g2_buf_8 root (plan, Clock tree). Left to infer them the
-# builder takes sg13g2_buf_16 at every level and pads branches with dummy
-# loads, which cost 7 mW of the tile's 11.6 mW of clock power.
+# Leaves of at most eight sinks on sg13g2_buf_2, a trunk buffer every 300 um
+# and an sg13g2_buf_8 root (plan, Clock tree). From this list the builder
+# takes sg13g2_buf_8 for the trunk. Left to infer its buffers it takes
+# sg13g2_buf_16 at every level and pads branches with dummy loads, which
+# cost 7 mW of the tile's 11.6 mW of clock power.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 300 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
