@@ -382,8 +382,67 @@ and 24 tie cells in run top-r11).
 Clock tree
 ~~~~~~~~~~
 
-Leaves have at most eight sinks, which the Liberty fanout limit of the clock
-buffers requires. In the tile the stock tree is used. At the top the tree is
+Both trees are built from a buffer list derived from their loads. Left to
+infer its buffers, the tree builder took sg13g2_buf_16 at every level and
+added dummy loads to balance branches. In release 1.0 that came to 2,518
+tree cells in a tile (1,944 of them sg13g2_buf_16) and 11.6 mW of the
+tile's 31.6 mW, and 24.3 mW at the top.
+
+The figures below are the kit's typical Liberty at an input slew of 80 ps.
+The energy is the internal energy of one rising and one falling output.
+
+============== ======== ============ ============ ============ ============
+buffer         input    slew at      slew at      slew at      energy per
+               (fF)     50 fF (ps)   80 fF (ps)   150 fF (ps)  cycle (pJ)
+============== ======== ============ ============ ============ ============
+sg13g2_buf_1   2.3      211          332          615          0.012
+sg13g2_buf_2   2.6      111          171          313          0.021
+sg13g2_buf_4   3.7      67           95           163          0.037
+sg13g2_buf_8   8.6      40           55           87           0.073
+sg13g2_buf_16  17.0     29           36           53           0.144
+============== ======== ============ ============ ============ ============
+
+The tree is derived as follows:
+
+- A leaf has at most eight sinks, since the Liberty fanout limit of 8 holds
+  on clock nets too. Eight sg13g2_sdfrbpq_1 clock pins are 23.5 fF. Within
+  a cluster of 50 um diameter the leaf wire is about 100 um. At 0.15 to
+  0.21 fF/um (the platform's clock wire and the top's fitted extraction)
+  that adds 15 to 21 fF, so a leaf drives about 45 fF.
+- The clock slew limit is 150 ps at the typical corner. At 45 fF
+  sg13g2_buf_1 gives about 190 ps and sg13g2_buf_2 about 100 ps, so the
+  leaf buffer is sg13g2_buf_2. At 120.24 MHz a leaf that is always clocked
+  costs 2.5 uW of internal power on sg13g2_buf_2 and 17.3 uW on
+  sg13g2_buf_16. Its input is 2.6 fF instead of 17 fF on the net above.
+- A trunk buffer drives up to eight buffer inputs (21 to 30 fF) and the
+  wire to the next buffer. With 300 um between buffers in the tile the wire
+  adds 45 to 60 fF. sg13g2_buf_4 keeps the slew under 100 ps there, and
+  sg13g2_buf_8 under 60 ps with less delay per stage. The wire's own delay
+  is small (below 45 ps for 300 um at 2.5 ohm/um).
+- The top is 6.7 mm wide, so its trunk has 500 um between buffers to keep
+  the insertion delay down, and its 100 to 130 fF per segment need
+  sg13g2_buf_8. The root is sg13g2_buf_8 at both levels.
+- Dummy loads are not used, since each balances a branch with a load that
+  toggles at the clock rate.
+
+The tile's tree is therefore built with leaves of at most eight sinks
+within 50 um on sg13g2_buf_2, a trunk buffer every 300 um and an
+sg13g2_buf_8 root. Given sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8, the
+builder takes sg13g2_buf_8 for the trunk. A trunk of sg13g2_buf_4 (try
+tF) saved 0.2 mW but made the tree 0.21 ns longer at the slow corner and
+took 69 more hold buffers. At the top the builder can hang 16 or 32 buffers on the
+first net of a gated branch when the branch is short, so such nets are
+split by place into groups of eight behind a new buffer, which gives every
+load the same extra stage (``flow/common/clock_fanout.tcl``). A top leaf
+whose registers lie along a row, or a moved clock pin at the end of a long
+wire, can read over the slew limit, so the driver of a net that reads over
+0.15 ns at its sinks at the slow corner is sized up a step at a time, and a
+sink that is still over gets a buffer of its own beside it
+(``flow/tf_top/clock_slew.tcl``). Each try was judged at the tree stage on
+the release placements, with ``scripts/clock/cts_try.sh``. The tries and
+their figures are in ``runs/clock_trees.rst``.
+
+At the top the tree is
 built without the macros' insertion delays, because with them the builder
 added 1,460 delay buffers in chains of up to 147 (run top-r4). The tree then
 hangs the 31 clock gates, 26 SRAM clock pins and four tile clock pins on one
@@ -394,8 +453,11 @@ up its branch to the net whose arrival is nearest its target:
 - a clock gate, so that its registers meet the mean of the ungated ones;
 - an SRAM clock, 1.2 ns ahead of that mean, which covers the macros' input
   hold and gives the time to the read paths;
-- a tile clock, 1.9 ns ahead, the latency of the tile's own tree at the slow
-  corner, so that the tile's registers line up with the top's.
+- a tile clock, ahead by the mean clock arrival at the tile's port
+  registers at the slow corner, so that the tile's registers line up with
+  the top's. The tile's abstract step measures that arrival on its routed
+  database, at the slow and fast corners (``tf_tile_clock.txt``), and the
+  top's flow reads it.
 
 The SRAM lead is set from the input hold at both corners. The hold of the
 address, data and enable pins is up to 1.02 ns at the slow corner for the
@@ -432,7 +494,8 @@ A pin is never moved onto a net that already drives eight, because the
 fanout limit holds on clock nets too. A lockup latch that the builder hangs
 on a trunk net far from its driver is moved to the nearest leaf net of the
 ungated tree. Every clock net is then held to 500 um of wire between
-buffers, since the stock limit of 1,388 um, taken from the Liberty slew,
+buffers, which are kept off sg13g2_buf_16, since the stock limit of
+1,388 um, taken from the Liberty slew,
 left a leaf net 2 mm wide in the road input block at 328 ps of slew at the
 typical corner (limit 150 ps, run top-v2). Hold is then repaired with both
 corners loaded.

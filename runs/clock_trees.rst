@@ -1,0 +1,81 @@
+Clock trees of release 1.1
+==========================
+
+Release 1.0 spent 11.6 mW of a tile's 31.6 mW and 24.3 mW of the top's own
+60.8 mW in its clock trees (``excerpts/power_release_1_0.txt``). Left to
+infer its buffers, the tree builder had taken sg13g2_buf_16 at every level
+of both trees and padded the branches with dummy loads. Its log gives the
+cause in two lines:
+
+.. code-block:: text
+
+   [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+   [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+
+The plan derives the buffers from the loads (plan, Clock tree). We judged
+each setting at the CTS stage, on copies of the release placements
+(tile-r8 and the top-r15 base), with ``scripts/clock/cts_try.sh``. It
+builds the tree with the flow's own hooks, hold repair included, and
+``scripts/clock/tree_metrics.sh`` then gives the tree's cells, the
+insertion delay and spread of the register clock arrivals at each corner,
+the worst clock pin slew at the typical corner, and the power of the tree
+and the clock gates at the typical corner. The power uses the release 1.0
+workload's activity where the net names match, and the top's fitted wire
+values at both levels.
+
+The estimate was set against sign-off on the release trees:
+
+================ ============== ============== ==================
+level            estimate (mW)  sign-off (mW)  slew est./s.o. (ps)
+================ ============== ============== ==================
+tf_tile          11.99          11.64          97 / 80
+tf_top           24.35          24.27          137 / 85
+================ ============== ============== ==================
+
+Every try is in ``excerpts/clock_trees_tries.txt``. These decided the
+settings:
+
+============ ======== ========= ========= ======= ======= =========
+try          latency  spread    slew      clock   hold    setup at
+             slow     slow/fast typ (ps)  (mW)    buffers CTS (ns)
+             (ns)     (ns)
+============ ======== ========= ========= ======= ======= =========
+tile base    2.152    0.37/0.15  97       11.99   334     +0.06
+tile tB      1.938    0.38/0.17  112      5.42    236     +0.11
+tile tE1     1.940    0.41/0.18  140      4.48    262     +0.11
+tile tZ      2.149    0.49/0.21  140      4.28    331     +0.12
+top base     4.083    2.88/1.34  137      24.35   266     +0.06
+top pA       4.672    3.14/1.33  374      11.31   299     -0.22
+top pO       3.483    3.09/1.33  141      11.59   302     +0.08
+============ ======== ========= ========= ======= ======= =========
+
+In the tile, the leaf buffer and the dummy loads decide most of it. Going
+from sg13g2_buf_16 to sg13g2_buf_4 leaves (tA, tB) halved the clock power.
+sg13g2_buf_2 leaves (tC) saved another 0.6 mW, and leaving out the dummy
+loads (tD, tE) 0.4 mW and 660 cells. An sg13g2_buf_4 trunk (tF, tZ) saved
+0.2 mW more, but made the tree 0.21 ns longer at the slow corner and took
+69 more hold buffers, so the trunk stays on the sg13g2_buf_8 that the
+builder picks from the list (tE1). A trunk of sg13g2_buf_4 throughout (tI)
+read 203 ps of clock slew, and 500 um between trunk buffers (tH) gave
+clock nets of up to 16 loads. Two clustering levels and balanced levels
+(tE, tK) changed nothing.
+
+At the top the tile's settings (pA) gave 23 clock nets of 16 to 32 loads,
+over the fanout limit of 8, on the first net of short gated branches, and
+leaves of registers along a row up to 760 um wide at 374 ps of slew. Closer
+trunk buffers (pC, pD) made the tree 1.1 to 1.7 ns longer. We split the
+nets over eight loads into groups of eight behind a new buffer (pZ onward),
+and size up the driver of a clock net whose sinks read over 0.15 ns at the
+slow corner (pS onward). Wire repeaters are kept off sg13g2_buf_16. Of the
+trunk spacings and wire limits tried, an sg13g2_buf_8 trunk every 500 um
+with 500 um clock wires (pO) gave the shortest tree and met setup at the
+tree stage. Its worst slew, 141 ps at a tile's clock pin of 0.11 pF, is
+on a long wire that sizing cannot mend, so a sink that is still over the
+bar gets an sg13g2_buf_8 of its own beside it. On pO's database that put
+three buffers in and brought the worst slew to 103 ps for 11.6 mW.
+
+Figures after routing and sign-off come from the one-commit build of these
+settings and are recorded with it. Not checked at the tree stage:
+routing, extracted parasitics, the ECO's repairs, and the tile's new views
+in the top, since the top's tries used the release 1.0 tile views and
+lead.
