@@ -10,10 +10,21 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_liberty $platform/lib/${sram}_[string map {m40C m55C} $suffix].lib
 }
 read_db $::env(TILE_ODB)
-read_spef $::env(TILE_SPEF)
+
+# An abstract of the placed tile, as CI writes, has no extraction and no
+# tree, so its figure comes from placement estimates.
+set extracted [file exists $::env(TILE_SPEF)]
+if {$extracted} {
+  read_spef $::env(TILE_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+if {!$extracted} {
+  puts "tile_latency: no $::env(TILE_SPEF), placement estimates used"
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # PORT REGISTERS
 # Registers that a data port reaches, or that reach one.
