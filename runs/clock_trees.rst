@@ -74,8 +74,74 @@ on a long wire that sizing cannot mend, so a sink that is still over the
 bar gets an sg13g2_buf_8 of its own beside it. On pO's database that put
 three buffers in and brought the worst slew to 103 ps for 11.6 mW.
 
-Figures after routing and sign-off come from the one-commit build of these
-settings and are recorded with it. Not checked at the tree stage:
-routing, extracted parasitics, the ECO's repairs, and the tile's new views
-in the top, since the top's tries used the release 1.0 tile views and
-lead.
+Not checked at the tree stage: routing, extracted parasitics, the ECO's
+repairs, and the tile's new views in the top, since the top's tries used
+the release 1.0 tile views and lead.
+
+Result
+------
+
+``make signoff`` in a clean checkout of 65f4710, with an empty build folder
+and the flows at 12 threads, built tile-r9 and top-r16 with these settings.
+Its log reads ``Tile lead 1.553 ns (tile latency 1.553 ns slow, 0.687 ns
+fast)``, against the 1.9 ns that release 1.0 had set by hand. The tile's
+placement is byte for byte that of tile-r8, so the tree alone changed it.
+
+================================ ============ ============ ============
+figure                           1.0          estimate     sign-off
+                                 (tile-s8,    at CTS       (tile-s10,
+                                 top-s12)                  top-s14)
+================================ ============ ============ ============
+tile clock power (mW)            11.64        4.48         4.16
+tile power (mW)                  31.59                     23.83
+tile clock latency, slow (ns)    2.029                     1.737
+tile clock slew, typical (ps)    80           140          136
+tile hold buffers                468          262          293
+top clock power (mW)             24.27        11.63        11.70
+top power (mW)                   187.19                    143.47
+top clock slew, typical (ps)     85           114          106
+top register skew, slow (ns)     1.343                     2.607
+top port skew, slow (ns)         0.442                     0.602
+top hold buffers (on SRAM pins)  1,397 (10)   454          1,876 (370)
+================================ ============ ============ ============
+
+The power targets are met at both levels: the tile at 23.83 mW with 4.16 mW
+in the clock, the top at 143.47 mW with 11.70 mW in its own clock, 0.30 mW
+under the bar of 12.0 mW. ``make report-power`` gives the classes
+(``excerpts/power_tile_r9_top_r16.txt``). At the top, 184 cells of the tree
+are repair buffers on long clock wires (``wire``, ``max_length``) that take
+3.2 mW, and the slew sizing left 1,041 sg13g2_buf_8 in the tree.
+
+tile-s10 ends in SIGNOFF PASS. top-s14 fails in ``clocks`` on port skew,
+besides ``rebuilt``, which compares the committed views of release 1.0:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk 0.60168 ns (at most 0.5),
+   u_road_in/word[127]$_DFF_P_/CLK at 2.733, mean 3.334;
+   64 of 274 port registers over
+
+The top's port registers are the 128 road input words, on ungated leaves
+near the clock's entry at the north edge, and the 128 track output words,
+behind the output clock gate. In top-r16 the words come 0.4 to 0.6 ns
+before the mean and the output gate's clock pin about 0.5 ns before it,
+while its registers come 0.3 to 0.4 ns after. The slew sizing made many
+leaves faster without balancing them against the rest, which is the likely
+cause. Delaying the early word leaves by one delay cell each in the ECO was
+tried on a copy of the routed database: it brought the words within
+0.4 ns but lifted the mean, which left the output gate's clock pin 0.55 ns
+early, so that change was not taken. The fix has to balance the tree at
+the CTS stage, with the gate and the word leaves in one step, and is open.
+
+The 370 hold buffers on SRAM pins show that the SRAM lead of 1.2 ns no
+longer covers the macros' input hold with the new tree, and it has to be
+derived again from the new arrivals. The top's register skew is 2.6 ns at
+the slow corner against 1.3 ns in release 1.0. Flat timing on tile-r9 and
+top-r16 meets: func setup +0.164 ns and hold +0.034 ns at the slow corner,
+hold +0.040 ns at the fast one.
+
+Not run on this build: the strict antenna deck on the top (stopped), the
+hand-off check, the chi-square latency self-test, ``make reports``, and the
+power report's self-test within ``make signoff``. The ECO's diode rounds
+did not run, since check_antennas found no violation after routing, so the
+fix of their report name is not yet exercised.

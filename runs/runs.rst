@@ -231,3 +231,23 @@ corner), and their hold is the worst over the corners.
      - 0 (sign-off)
      - 715,295
      - ``release_build.rst``, ``signoff.rst``
+   * - tile-r9
+     - tf_tile
+     - GDS, ``make signoff`` in a clean checkout of 65f4710 (12 threads), trees built from their loads; sign-off tile-s10 (SIGNOFF PASS); placement of tile-r8 byte for byte
+     - +0.347 (sign-off)
+     - 0.000
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 760,032
+     - ``clock_trees.rst``, ``signoff.rst``
+   * - top-r16
+     - tf_top
+     - GDS and ECO, the same ``make signoff``; sign-off top-s14 (FAIL: port skew 0.602 ns against 0.5, and ``rebuilt``)
+     - +0.164 (sign-off)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (sign-off)
+     - 662,570
+     - ``clock_trees.rst``, ``signoff.rst``

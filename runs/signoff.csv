@@ -5,34 +5,34 @@ tf_tile,bench_march_end_ns,46832
 tf_tile,bench_march_start_ns,4170.9
 tf_tile,bench_run_end_ns,60852.7
 tf_tile,bench_run_start_ns,0
-tf_tile,cell_area_um2,829408
+tf_tile,cell_area_um2,760032
 tf_tile,core_area_um2,1.16934e+06
 tf_tile,die_area_um2,1.18862e+06
 tf_tile,excepted_endpoints,0
 tf_tile,exceptions,2
-tf_tile,hold_slack_ns,0.039938
+tf_tile,hold_slack_ns,0.027405
 tf_tile,period_ns,8.316
-tf_tile,power_mw,31.5919
-tf_tile,setup_slack_ns,0.288471
+tf_tile,power_mw,23.831
+tf_tile,setup_slack_ns,0.346712
 tf_tile,synth_cells,31078
 tf_tile,timed_endpoints,26304
-tf_tile,wire_length_um,2.08366e+06
+tf_tile,wire_length_um,1.98318e+06
 tf_top,bench_combinations_per_tile_cycle,0.9977
 tf_top,bench_cycles,7318
 tf_top,bench_march_end_ns,46832
 tf_top,bench_march_start_ns,4170.9
 tf_top,bench_run_end_ns,60852.7
 tf_top,bench_run_start_ns,0
-tf_top,cell_area_um2,715295
+tf_top,cell_area_um2,662570
 tf_top,core_area_um2,9.91404e+06
 tf_top,die_area_um2,9.97892e+06
-tf_top,excepted_endpoints,554
+tf_top,excepted_endpoints,552
 tf_top,exceptions,9
-tf_top,hold_slack_ns,0.082051
+tf_top,hold_slack_ns,0.075846
 tf_top,max_delays_ns,8.316
 tf_top,period_ns,8.316
-tf_top,power_mw,187.192
-tf_top,setup_slack_ns,0.110011
+tf_top,power_mw,143.47
+tf_top,setup_slack_ns,0.163978
 tf_top,synth_cells,12760
-tf_top,timed_endpoints,42707
-tf_top,wire_length_um,6.82011e+06
+tf_top,timed_endpoints,42706
+tf_top,wire_length_um,6.79138e+06

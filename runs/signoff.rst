@@ -250,3 +250,29 @@ summaries are in ``excerpts/tf_tile_signoff_s8.txt``,
 tile-s9 and top-s13 were made at 46a6bfb in the same checkout, each with
 its own ``--out``, and compared their figures with the record
 (``tf_tile_signoff_s9_release.txt``, ``tf_top_signoff_s13_release.txt``).
+
+Release 1.1 development build
+-----------------------------
+
+``make signoff`` ran in a clean checkout of 65f4710 with an empty build
+folder, the flows at 12 threads, and built tile-r9 and top-r16 with the
+clock trees of ``clock_trees.rst``. The views' inputs came from a
+parasitics-only run of the top (``--only parasitics``, in
+``build/signoff_views``), so no run printed an expected failure. The run
+was stopped during the own checks, once top-s14 had failed on port skew.
+
+============== ======== ====================== =========== ============================================
+run            level    layout                 verdict     failed checks
+============== ======== ====================== =========== ============================================
+tile-s10       tf_tile  tile-r9                PASS        none (27 checks)
+top-s14        tf_top   top-r16                FAIL        clocks: port skew 0.602 ns against 0.5 at
+                                                           the slow corner (func, mbist); rebuilt
+top-s14-mbist  tf_top   top-r16                (partial)   power and ir only, with the MBIST run
+============== ======== ====================== =========== ============================================
+
+tile-s10 and top-s14 wrote ``runs/signoff.csv`` with their figures: tile
+23.83 mW, setup +0.347 ns, hold +0.027 ns; top 143.47 mW, setup +0.164 ns,
+hold +0.076 ns. top-s14-mbist reads 186.75 mW with the MBIST run (229.1 mW
+in release 1.0). ``handoff-manifest`` then refused to sign the views, as it
+must after a failed run. The summaries are in
+``excerpts/tf_tile_signoff_s10.txt`` and ``tf_top_signoff_s14.txt``.

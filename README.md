@@ -26,6 +26,38 @@ registers, ordering, reset, BIST), `plan.rst` (structure, pipeline, clocking,
 size, budgets and the implementation), `design_review.rst`,
 `integration.rst`, `verification.rst` and `release.rst`.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the power that release 1.0's clock trees wasted. The
+trees are now built from their loads (plan, Clock tree; the tries are in
+`runs/clock_trees.rst`), and `make report-power` splits sign-off's power
+table by class. One `make signoff` from a clean checkout of 65f4710 built
+tile-r9 and top-r16. It is a development build: the top's sign-off fails
+on port skew, and its hand-off views are not yet committed, so 1.1 is not
+released and release 1.0 stays the signed-off design.
+
+| figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | run |
+|---|---|---|---|---|
+| tf_tile power | 31.59 mW | at most 25.5 mW | 23.83 mW | tile-s10 |
+| tf_tile clock power | 11.64 mW | at most 5.0 mW | 4.16 mW | tile-s10 |
+| tf_top power, tiles included | 187.19 mW | at most 155 mW | 143.47 mW | top-s14 |
+| tf_top clock power | 24.27 mW | at most 12.0 mW | 11.70 mW | top-s14 |
+| tile setup / hold (fast) | +0.288 / +0.040 ns | slack >= 0 | +0.347 / +0.027 ns | tile-s10 |
+| top setup / hold | +0.110 / +0.082 ns | slack >= 0 | +0.164 / +0.076 ns | top-s14 |
+| tile clock latency, slow | 2.029 ns | (figure) | 1.737 ns | tile-s10 |
+| clock slew, typical | tile 80 ps, top 85 ps | 150 ps | tile 136 ps, top 106 ps | tile-s10, top-s14 |
+| top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | top-s14 |
+| top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | top-s14 |
+| hold buffers, top / on SRAM pins | 1,397 / 10 | (figure) | 1,876 / 370 | top-r16 |
+
+tile-s10 ends in SIGNOFF PASS (27 checks). top-s14 ends in SIGNOFF FAIL on
+`clocks` and `rebuilt`. `rebuilt` fails because the committed hand-off views
+are release 1.0's. In `clocks`, 64 of the 274 registers on port paths, the
+road input words, are clocked up to 0.60 ns before the mean at the slow
+corner, against 0.5 ns (`runs/clock_trees.rst`, Result). The figures of
+both sign-off runs are in `runs/signoff.csv`, and the power tables in
+`runs/excerpts/power_tile_r9_top_r16.txt`.
+
 ## Release 1.0
 
 Release 1.0 is commit 6d24f1c (`doc/release.rst`). Both levels were built
@@ -87,6 +119,17 @@ the hierarchy (`make reports`, `runs/reports.rst`). `signoff/pending` is
 empty.
 
 Open and weak (`doc/release.rst` lists each with its figure):
+
+- Release 1.1 is not released. On top-r16 the top's port registers miss
+  the port skew limit (0.602 ns against 0.5 at the slow corner), the SRAM
+  lead of 1.2 ns left 370 hold buffers on SRAM pins, and the top's
+  register skew is 2.6 ns (`runs/clock_trees.rst`, Result). The top's
+  hand-off views of 1.1 are not committed, and the release build, the
+  release runs and the 1.1 section of `doc/release.rst` wait for the fix.
+- On the 1.1 build the strict antenna deck was not run on the top, so the
+  two nets at 200.6 and 200.4 (now with a 10% margin in the top's antenna
+  repair) are not yet shown repaired. The ECO's diode rounds did not run
+  there, so their named congestion report is not yet exercised.
 
 - The one-commit build ran `make signoff` at faf570b and, after the script
   order was fixed, continued from the hand-off step at 46a6bfb; the fixed
