@@ -133,6 +133,15 @@ tried on a copy of the routed database: it brought the words within
 early, so that change was not taken. The fix has to balance the tree at
 the CTS stage, with the gate and the word leaves in one step, and is open.
 
+Port skew was not among the figures by which the tries were judged.
+``tree_metrics.sh`` now gives it (the port registers' mean clock arrival
+less the earliest one, at each corner), and ``excerpts/clock_trees_tries.txt``
+was written again with it. At the tree stage it reads 0.601 ns on release
+1.0's tree, which ended at 0.442 ns in sign-off, and 0.602 ns on pO, whose
+settings ended at 0.602 ns in top-s14, so the estimate at the tree stage
+does not rank trees by the sign-off figure. Every other top try reads more
+(0.65 to 1.26 ns).
+
 The 370 hold buffers on SRAM pins show that the SRAM lead of 1.2 ns no
 longer covers the macros' input hold with the new tree, and it has to be
 derived again from the new arrivals. The top's register skew is 2.6 ns at

@@ -115,6 +115,46 @@ foreach corner [list [tm_env TREE_CORNER]] {
     [lindex $arrivals 0] [expr {$sum / $n}] [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $n]
   if {$::tm_missing} { tm_put "ERROR sink_pins_not_found $::tm_missing" }
+
+  # Port registers: reached from a data input, or driving an output
+  # through buffers. Their spread about the mean is what sign-off limits.
+  set inputs [get_ports -quiet [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk rst_n} || [string match scan_* $name]} continue
+    set name
+  }]]
+  set port_registers [dict create]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set iterm [sta::sta_to_db_pin [[$end path] pin]]
+    if {$iterm ne "NULL"} { dict set port_registers [$iterm getInst] 1 }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[$driver findITerm CLK] ne "NULL"} {
+        dict set port_registers $driver 1
+        break
+      }
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set port_arrivals {}
+  foreach inst [dict keys $port_registers] {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set a [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$a ne "" && abs($a) < 1e3} { lappend port_arrivals $a }
+  }
+  if {[llength $port_arrivals]} {
+    set port_arrivals [lsort -real $port_arrivals]
+    set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+    tm_put [format "port_skew_%s mean %.3f early %.3f late %.3f registers %d" $corner $port_mean \
+      [expr {$port_mean - [lindex $port_arrivals 0]}] [expr {[lindex $port_arrivals end] - $port_mean}] \
+      [llength $port_arrivals]]
+  }
   if {$corner eq "typ"} {
     tm_put [format "clock_slew_typ_ps %.1f %s" [expr {$worst_slew * 1000.0}] $worst_slew_pin]
     # Power at the typical corner.

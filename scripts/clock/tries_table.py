@@ -37,12 +37,17 @@ def figures(path):
                 values = dict(zip(words[1::2], words[2::2]))
                 found["mean_" + corner] = float(values["mean"])
                 found["spread_" + corner] = float(values["spread"])
+            elif words[0] == "port_skew_slow":
+                values = dict(zip(words[1::2], words[2::2]))
+                found["port_early"] = float(values["early"])
             elif words[0] == "done":
                 found["done"] = True
     for key in ("cells", "hold", "slew", "tree", "gates", "mean_slow", "spread_slow", "spread_fast", "done"):
         if key not in found:
             sys.exit("tries_table: %s has no %s" % (path, key))
     found.setdefault("buf16", 0)
+    if "port_early" not in found:
+        sys.exit("tries_table: %s has no port_skew_slow" % path)
     return found
 
 
@@ -58,15 +63,16 @@ def setup_slack(path):
     return slack
 
 
-print("level    try   cells buf16  latency  spread    slew   clock    hold  setup  settings")
-print("                            slow     slow/fast typ    power    buf.   at CTS")
-print("                            (ns)     (ns)      (ps)   (mW)            (ns)")
+print("level    try   cells buf16  latency  spread    port   slew   clock    hold  setup  settings")
+print("                            slow     slow/fast early  typ    power    buf.   at CTS")
+print("                            (ns)     (ns)      (ns)   (ps)   (mW)            (ns)")
 with open(arguments.tries) as file:
     for row in csv.DictReader(file, delimiter="\t"):
         name = "%s_%s" % ("tile" if row["level"] == "tf_tile" else "top", row["try"])
         found = figures(os.path.join(arguments.figures, name + ".txt"))
         slack = setup_slack(os.path.join(arguments.logs, row["level"], row["try"], "4_1_cts.log"))
-        print("%-8s %-4s %6d %5d %7.3f %5.3f/%5.3f %6.1f %7.2f %7d %+6.2f  %s" % (
+        print("%-8s %-4s %6d %5d %7.3f %5.3f/%5.3f %5.3f %6.1f %7.2f %7d %+6.2f  %s" % (
             row["level"], row["try"], found["cells"], found["buf16"], found["mean_slow"],
-            found["spread_slow"], found["spread_fast"], found["slew"], found["tree"] + found["gates"],
+            found["spread_slow"], found["spread_fast"], found["port_early"], found["slew"],
+            found["tree"] + found["gates"],
             found["hold"], slack, row["settings"]))
