@@ -168,6 +168,143 @@ foreach latch [$block getInsts] {
 }
 puts "Lockups and trunk registers moved to a leaf net: $moved"
 
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# clock arrival, and counts a clock gate on a port path as one of them.
+# The low-power tree of top-r16 brought road input words 0.60 ns early at
+# the slow corner, on leaves near the clock's entry, while the track output
+# words behind their gate came 0.9 ns after the gate's own pin. Each buffer
+# behind such a gate is sized up two steps, which brings its registers
+# closer to the gate, and then a leaf whose port registers arrive more than
+# 0.48 ns before the mean gets one delay cell ahead of its leaf buffer, the
+# smallest that covers the difference (sg13g2_buf_1 0.16 ns, dlygate4sd1
+# 0.27 ns, dlygate4sd2 0.35 ns at the slow corner).
+proc eco_port_registers {} {
+  set inputs [get_ports -quiet [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk rst_n} || [string match scan_* $name]} continue
+    set name
+  }]]
+  set outputs [get_ports -quiet [lmap port [all_outputs] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name]} continue
+    set name
+  }]]
+  set registers [dict create]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set iterm [sta::sta_to_db_pin [[$end path] pin]]
+    if {$iterm ne "NULL"} { dict set registers [$iterm getInst] 1 }
+  }
+  # An output's register is found through the buffers ahead of the port.
+  foreach port $outputs {
+    set net [[$::block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[$driver findITerm CLK] ne "NULL"} {
+        dict set registers $driver 1
+        break
+      }
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $registers] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} { lappend pins $clock }
+  }
+  return $pins
+}
+
+proc eco_clock_arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+}
+
+# Only a buffer that drives register clock pins alone is delayed, so that
+# no clock gate or later branch moves with it.
+proc eco_register_leaf {driver} {
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+  foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* $master]} { return 0 }
+  }
+  return 1
+}
+
+set ::block $block
+set port_pins [eco_port_registers]
+
+proc eco_port_spread {pins title} {
+  set arrivals {}
+  foreach iterm $pins {
+    set arrival [eco_clock_arrival $iterm]
+    if {$arrival eq "" || abs($arrival) > 1e3} continue
+    lappend arrivals [list $arrival $iterm]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
+  set sorted [lsort -real -index 0 $arrivals]
+  puts [format "%s: %d port registers, clock arrival %.3f to %.3f ns, mean %.3f ns" $title \
+    [llength $arrivals] [lindex $sorted 0 0] [lindex $sorted end 0] $mean]
+  return [list $mean $arrivals]
+}
+
+# The registers behind a clock gate on a port path come a whole branch
+# after the gate, which sign-off also counts. Each buffer of such a branch
+# is sized up a step, so that the branch is shorter.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+for {set step 0} {$step < 2} {incr step} {
+foreach iterm $port_pins {
+  set gate [$iterm getInst]
+  if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      if {$size < 0} continue
+      lappend nets [[$inst findITerm X] getNet]
+      if {$size == [llength $sizes] - 1} continue
+      replace_cell [sta::find_instance [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+      incr resized
+    }
+  }
+}
+}
+puts "Buffers sized up behind port path clock gates: $resized"
+
+lassign [eco_port_spread $port_pins "After the gated branches"] mean arrivals
+set early [dict create]
+foreach item $arrivals {
+  lassign $item arrival iterm
+  set short [expr {$mean - 0.48 - $arrival}]
+  if {$short <= 0} continue
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![dict exists $early $driver] || [dict get $early $driver] < $short} {
+    dict set early $driver $short
+  }
+}
+set delayed 0
+dict for {driver short} $early {
+  if {![eco_register_leaf $driver]} continue
+  set cell sg13g2_dlygate4sd2_1
+  foreach {delay choice} {0.15 sg13g2_buf_1 0.25 sg13g2_dlygate4sd1_1} {
+    if {$short <= $delay} {
+      set cell $choice
+      break
+    }
+  }
+  insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin "[$driver getName]/A"]] \
+    -buffer_name eco_clkdelay_$delayed -net_name eco_clkdelay_net_$delayed
+  incr delayed
+}
+puts "Clock delay cells ahead of early port register leaves: $delayed"
+eco_port_spread $port_pins "After the delay cells"
+
 # REPAIR
 # The resizer has no parasitics for the nets that the edits above create and
 # takes wire load models for them (EST-0027). On top-r12 repair_design then
