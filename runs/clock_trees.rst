@@ -133,6 +133,29 @@ tried on a copy of the routed database: it brought the words within
 early, so that change was not taken. The fix has to balance the tree at
 the CTS stage, with the gate and the word leaves in one step, and is open.
 
+A second attempt was made in the ECO at d6431f8, run from the ECO stage
+(``SIGNOFF_FROM=top_eco``) on the same base of top-r16. It sized up two
+steps each buffer behind a clock gate on a port path, so that the track
+output words come closer to their gate, and then gave each leaf of port
+registers more than 0.48 ns early one delay cell. On a copy of top-r16 with
+sign-off's parasitics that predicted 0.475 ns. Sign-off run top-s15 read:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk 0.51034 ns (at most 0.5),
+   u_road_in/word[13]$_DFF_P_/CLK at 2.82, mean 3.331;
+   7 of 274 port registers over
+
+The port skew improved from 0.602 to 0.510 ns but still misses, because
+sign-off's mean came 0.04 ns later than the prediction. The 123 larger
+buffers behind the output gate took the top's clock power from 11.70 to
+12.13 mW, over the target of 12.0 mW, and setup fell from +0.164 to +0.097
+ns. Hold is +0.067 ns and the hold buffers 1,882 (372 on SRAM pins). The
+ECO was therefore taken back, so that the repository's ECO is the one that
+built top-r16 and met the power targets. Both attempts leave the cause in
+the tree: the port registers have to be balanced when the tree is built,
+with a gated branch under 0.5 ns behind the output gate.
+
 Port skew was not among the figures by which the tries were judged.
 ``tree_metrics.sh`` now gives it (the port registers' mean clock arrival
 less the earliest one, at each corner), and ``excerpts/clock_trees_tries.txt``

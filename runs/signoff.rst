@@ -268,6 +268,8 @@ tile-s10       tf_tile  tile-r9                PASS        none (27 checks)
 top-s14        tf_top   top-r16                FAIL        clocks: port skew 0.602 ns against 0.5 at
                                                            the slow corner (func, mbist); rebuilt
 top-s14-mbist  tf_top   top-r16                (partial)   power and ir only, with the MBIST run
+top-s15        tf_top   top-r16, ECO d6431f8   FAIL        clocks: port skew 0.510 ns against 0.5 at
+                                                           the slow corner (func, mbist); rebuilt
 ============== ======== ====================== =========== ============================================
 
 tile-s10 and top-s14 wrote ``runs/signoff.csv`` with their figures: tile
@@ -276,3 +278,10 @@ hold +0.076 ns. top-s14-mbist reads 186.75 mW with the MBIST run (229.1 mW
 in release 1.0). ``handoff-manifest`` then refused to sign the views, as it
 must after a failed run. The summaries are in
 ``excerpts/tf_tile_signoff_s10.txt`` and ``tf_top_signoff_s14.txt``.
+
+top-s15 judged a second ECO of top-r16 (``SIGNOFF_FROM=top_eco`` at
+d6431f8), which balanced the port registers' clocks. It read 143.90 mW,
+12.13 mW of it in the clock, setup +0.098 ns and hold +0.067 ns, and still
+missed port skew at 0.510 ns. The ECO was reverted, and ``runs/signoff.csv``
+keeps top-s14's figures (``excerpts/tf_top_signoff_s15.txt``,
+``clock_trees.rst``).

@@ -121,7 +121,9 @@ empty.
 Open and weak (`doc/release.rst` lists each with its figure):
 
 - Release 1.1 is not released. On top-r16 the top's port registers miss
-  the port skew limit (0.602 ns against 0.5 at the slow corner), the SRAM
+  the port skew limit (0.602 ns against 0.5 at the slow corner). A second
+  ECO that balanced them reached 0.510 ns but took the top's clock power to
+  12.13 mW, over its 12.0 mW target, and was reverted. The SRAM
   lead of 1.2 ns left 370 hold buffers on SRAM pins, and the top's
   register skew is 2.6 ns (`runs/clock_trees.rst`, Result). The top's
   hand-off views of 1.1 are not committed, and the release build, the
