@@ -170,7 +170,16 @@ longer covers the macros' input hold with the new tree, and it has to be
 derived again from the new arrivals. The top's register skew is 2.6 ns at
 the slow corner against 1.3 ns in release 1.0. Flat timing on tile-r9 and
 top-r16 meets: func setup +0.164 ns and hold +0.034 ns at the slow corner,
-hold +0.040 ns at the fast one.
+hold +0.040 ns at the fast one, in func, shift and mbist alike, and the
+select loop keeps +2.963 ns in every tile.
+
+The tile's views still read more slack at its pins than flat timing, which
+derates the tile's own tree by 5% (``make view-compare``,
+``excerpts/view_compare_r16.txt``). With the shorter tree the worst setup
+difference falls from 0.455 to 0.319 ns at the slow corner. The worst hold
+difference rises from 0.171 to 0.323 ns at the slow corner and from 0.073
+to 0.094 ns at the fast one, on ``scan_in[0]``, and flat timing, which is
+the bar, meets hold there.
 
 Not run on this build: the strict antenna deck on the top (stopped), the
 hand-off check, the chi-square latency self-test, ``make reports``, and the
