@@ -49,6 +49,9 @@ released and release 1.0 stays the signed-off design.
 | top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | top-s14 |
 | top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | top-s14 |
 | hold buffers, top / on SRAM pins | 1,397 / 10 | (figure) | 1,876 / 370 | top-r16 |
+| MBIST run power | 229.1 mW | reported | 186.75 mW | top-s14-mbist |
+| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | `make flat-timing` |
+| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | `make view-compare` |
 
 tile-s10 ends in SIGNOFF PASS (27 checks). top-s14 ends in SIGNOFF FAIL on
 `clocks` and `rebuilt`. `rebuilt` fails because the committed hand-off views
