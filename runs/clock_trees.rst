@@ -181,7 +181,15 @@ difference rises from 0.171 to 0.323 ns at the slow corner and from 0.073
 to 0.094 ns at the fast one, on ``scan_in[0]``, and flat timing, which is
 the bar, meets hold there.
 
-Not run on this build: the strict antenna deck on the top (stopped), the
+The kit's stricter antenna deck finds tile-r9 clean. On the top it ran on
+top-s15's layout only (the second ECO of top-r16), where ``road_dout[40]``
+reads 202.2 and ``net36831`` 201.3 against 200, so the 10% margin at global
+route did not clear the deck. ``make reports`` stopped on that layout
+because the size report did not know the new clock cells
+(``clkfanout_*``, ``clkslew_*``), which ``cell_kinds.py`` now counts in the
+clock tree.
+
+Not run on top-r16 itself: the strict antenna deck on the top (stopped), the
 hand-off check, the chi-square latency self-test, ``make reports``, and the
 power report's self-test within ``make signoff``. The ECO's diode rounds
 did not run, since check_antennas found no violation after routing, so the

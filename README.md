@@ -131,9 +131,11 @@ Open and weak (`doc/release.rst` lists each with its figure):
   register skew is 2.6 ns (`runs/clock_trees.rst`, Result). The top's
   hand-off views of 1.1 are not committed, and the release build, the
   release runs and the 1.1 section of `doc/release.rst` wait for the fix.
-- On the 1.1 build the strict antenna deck was not run on the top, so the
-  two nets at 200.6 and 200.4 (now with a 10% margin in the top's antenna
-  repair) are not yet shown repaired. The ECO's diode rounds did not run
+- The kit's stricter antenna deck finds tile-r9 clean. On the top it ran
+  only on the second ECO of top-r16 (top-s15's layout): the two nets of
+  release 1.0 are gone, but two others read 202.2 (`road_dout[40]`) and
+  201.3 against 200, despite the 10% margin now given to the top's antenna
+  repair, so the item stays open. The ECO's diode rounds did not run
   there, so their named congestion report is not yet exercised.
 
 - The one-commit build ran `make signoff` at faf570b and, after the script
