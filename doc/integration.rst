@@ -258,10 +258,11 @@ mbist            0             0           1           8.316 ns
 ``scan_mode`` and ``bist_en`` change only while ``rst_n`` is low, at least 2
 cycles after it falls and at least 2 cycles before it rises, with ``clk``
 running. A mode change is therefore a reset of at least 8 cycles with the
-pins changed inside it. ``scan_en`` changes only while ``scan_mode`` is high.
-It fans out to every scan flop, and the flow built that tree for six core
-periods (49.9 ns, one shift cycle), so the tester should change it at least
-one shift period ahead of the next ``clk`` edge. Capture is not a mode of the
+pins changed inside it. ``scan_en`` changes only while ``scan_mode`` is high,
+and falls at least 2 cycles of ``clk`` before ``scan_mode`` falls. It fans
+out to every scan flop, and the flow built that tree for six core periods
+(49.9 ns, one shift cycle), so the tester should change it at least one
+shift period ahead of the next ``clk`` edge. Capture is not a mode of the
 sign-off and its timing was not checked. After a shift or an MBIST run the
 constant memory holds test data, and every sector in use must be written
 again before roads are sent.
@@ -278,18 +279,19 @@ functional period. The procedure is:
    fell.
 #. Hold ``bist_start`` high for at least one cycle. The first cycle in which
    it is high after the reset starts the test, and later ones are ignored.
-#. Wait for ``bist_done``. It rises 5,129 cycles after the edge that samples
-   ``bist_start`` high (42.7 us at 8.316 ns). The specification bounds it at
-   5,120 to 6,000 cycles.
+#. Wait for ``bist_done``. With s the edge that samples ``bist_start`` high,
+   ``bist_done`` rises just after edge s+5,128, so edge s+5,129 is the first
+   to sample it high (42.7 us at 8.316 ns). The specification bounds the test
+   at 5,120 to 6,000 cycles.
 #. Read ``bist_fail`` while ``bist_done`` is high. A high ``bist_fail``
    means that a read differed from the expected data. Both pins hold until
-   the next reset and are low outside mbist.
+   the next reset and are low in func mode.
 #. Reset again with ``bist_en`` low and write the constants again.
 
-``road_ready`` and ``track_valid`` stay low in mbist. The count of 5,129 is
-from the bench on RTL and on the final netlist of top-s9 (``test=modes``,
-edges 503 to 5632), and the two stuck-bit runs, which must end with
-``bist_fail`` high, take the same count.
+``road_ready`` and ``track_valid`` stay low in mbist. The count is from the
+bench on RTL and on the final netlist of top-s9 (``test=modes``: s is edge
+503, and ``bist_done`` rises just after edge 5631), and the two stuck-bit
+runs, which must end with ``bist_fail`` high, take the same count.
 
 Scan
 ----

@@ -48,8 +48,9 @@ mbist    0            0             1          8.316 ns
 
 ``bist_en`` and ``scan_mode`` change only while ``rst_n`` is low, no earlier
 than 2 cycles after ``rst_n`` falls and no later than 2 cycles before it
-rises. ``scan_en`` changes only while ``scan_mode`` is high. ``clk`` runs
-during reset.
+rises. ``scan_en`` changes only while ``scan_mode`` is high, and falls at
+least 2 cycles of ``clk`` before ``scan_mode`` falls. ``clk`` runs during
+reset.
 
 Handshakes
 ----------
@@ -153,9 +154,10 @@ address name             bits  reset      function
 0x01    ``tile_enable``  4     0xF        tiles that may receive roads
 ======= ================ ===== ========== =====================================
 
-A write to any other address changes nothing. Only bits ``TILES-1:0`` of
-``tile_enable`` are stored and tested, and a write that would leave no tile
-enabled is ignored as a whole. There is no read-back.
+A register takes the low bits of the data field, and the other bits are
+ignored. A write to any other address changes nothing. Only bits
+``TILES-1:0`` of ``tile_enable`` are stored and tested, and a write that
+would leave no tile enabled is ignored as a whole. There is no read-back.
 
 Constants
 ---------
@@ -180,7 +182,8 @@ complement value at ``[12i +: 12]`` and the offset is the 20-bit two's
 complement value at ``[72 +: 20]``.
 
 The constant memory is not initialized. A road of a sector that has never
-been written gives undefined results.
+been written gives a result of undefined content under its tag, and affects
+no other road.
 
 Arithmetic
 ----------
@@ -205,7 +208,8 @@ combinations. Combination ``k`` (0 to N-1) takes hit ``h_l`` on layer ``l``,
 where the ``h_l`` are the digits of ``k`` in the mixed radix
 ``(n0, n1, ..., n5)`` with layer 0 the fastest digit:
 ``h_0 = k mod n0``, ``h_1 = (k / n0) mod n1``, and so on. Combinations are
-fitted in order of ``k``.
+fitted in order of ``k``. A tile fits one combination per cycle, and a road
+of N combinations, or with a count of 0, occupies it for max(N, 16) cycles.
 
 Candidate selection
 ~~~~~~~~~~~~~~~~~~~
@@ -245,7 +249,7 @@ bits            field
 ``[126]``       last word of the road
 ``[125]``       empty road: no track kept
 ``[124:110]``   zero
-``[109:108]``   track number within the road (0 to 3, in output order)
+``[109:108]``   track number, the word's position in the road (0 to 3)
 ``[107:96]``    hit indices, layer ``l`` at ``[96+2l +: 2]``
 ``[95:80]``     beamline z, ``par_3``
 ``[79:64]``     polar slope, ``par_2``
@@ -320,7 +324,7 @@ all zeros and all ones:
 The four 256-word memories take no access and are not compared while the
 address is above 255. ``bist_done`` rises when the test ends and stays high
 until the next reset, and ``bist_fail`` is then high if any read differed
-from the expected data. Both are low outside mbist mode and during the test.
+from the expected data. Both are low in func mode and during the test.
 The test takes at least 5,120 cycles, ten accesses at each of 512
 addresses, and under 6,000. ``bist_start`` is ignored while the test
 runs and after it ends.

@@ -291,14 +291,14 @@ below. Buffers are counted apart because the flow removes and rebuilds them.
 ============================== ========== ========== ======== ============
 tile synthesis                 cells      no buffers flops    area (um2)
 ============================== ========== ========== ======== ============
-ABC delay script (ABC_AREA=1)  48,134     45,962     6,522    719,619
-ABC area script (ABC_AREA=0)   31,042     28,686     6,522    611,094
+ABC area script (ABC_AREA=1)   48,134     45,962     6,522    719,619
+ABC speed script (ABC_AREA=0)  31,042     28,686     6,522    611,094
 ============================== ========== ========== ======== ============
 
 The flops alone take about 320,000 um2, and the scan swap adds about
 14.5 um2 to each (``sg13g2_sdfrbpq_1`` against ``sg13g2_dfrbpq_1``), so a
 tile needs about 680,000 um2 of cells at the start of placement with the
-area script. Six tiles of that size and the top's own logic come to well
+speed script. Six tiles of that size and the top's own logic come to well
 over 119,000 placed cells whichever script is used, and so do five. Four
 tiles come nearest, so ``TILES`` is 4. Throughput scales with it, and the
 goal of 0.97 combinations per tile-cycle is unchanged.

@@ -1,7 +1,7 @@
 Tile placement, runs tile-r2 and tile-r3
 ========================================
 
-Run tile-r2 took ``tf_tile`` through detailed placement with ABC's delay
+Run tile-r2 took ``tf_tile`` through detailed placement with ABC's area
 script (``ABC_AREA = 1``) in an outline of 1030 x 1402 um, which the cell area
 needed at 58%. It met neither the plan nor timing. Synthesis gave 48,134
 cells (45,962 without buffers), 6,522 flops and 719,619 um2, and detailed
@@ -13,7 +13,7 @@ logic (35)::
     u_param/pending[1] -> u_param/u_dot/level4_q[7]     -0.564 (VIOLATED)
     u_param/pending[1] -> u_param/u_dot/level4_q[15]    -0.551 (VIOLATED)
 
-A trial synthesis with ABC's area script gave 31,042 cells and 611,094 um2,
+A trial synthesis with ABC's speed script gave 31,042 cells and 611,094 um2,
 15% less area for the same flops. Placed in the four-tile outline of the
 plan (1637.76 x 725.76 um, see plan, Size), its only failure was ``scan_en``
 to the 6,522 scan-enable pins, timed in one functional cycle (-1.18 ns).
@@ -27,7 +27,7 @@ ideal clocks:
 ============================ ================= =================
 figure                       tile-r2           tile-r3
 ============================ ================= =================
-ABC script                   delay             area
+ABC script                   area              speed
 outline (um)                 1030.08 x 1402.38 1637.76 x 725.76
 cells after placement        52,239            34,330
 cells without buffers        --                29,687

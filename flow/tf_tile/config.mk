@@ -12,8 +12,8 @@ TILE_UNITS = tf_tile tf_tile_ctx tf_enum tf_residual tf_booth_encoder tf_booth_s
 export VERILOG_FILES ?= $(foreach unit,$(TILE_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# ABC's area script: at placement it leaves every register path within the
-# period and takes 15% less area than the delay script (plan, Size).
+# ABC's speed script: at placement it leaves every register path within the
+# period and takes 15% less area than the area script (plan, Size).
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8316
 export SDC_FILE = $(TILE_DIR)/tf_tile.sdc
