@@ -11,26 +11,26 @@ starting at bit ``base``.
 Ports
 -----
 
-============== ===== ======= ===================================================
-port           dir   width   function
-============== ===== ======= ===================================================
-``clk``        in    1       core clock, 120.24 MHz (8.316 ns), 50 ns in shift
-``rst_n``      in    1       reset, active low, asynchronous to ``clk``
-``road_valid`` in    1       input word valid
-``road_ready`` out   1       input word accepted when high with ``road_valid``
-``road_data``  in    128     input word
-``track_valid`` out  1       output word valid
-``track_ready`` in   1       output word accepted when high with ``track_valid``
-``track_data`` out   128     output word
-``scan_en``    in    1       scan shift enable
-``scan_mode``  in    1       test mode: reset bypass, clock gates transparent
-``scan_in``    in    8       scan chain inputs
-``scan_out``   out   8       scan chain outputs
-``bist_en``    in    1       memory BIST mode
-``bist_start`` in    1       starts the march test
-``bist_done``  out   1       march test finished
-``bist_fail``  out   1       march test found a fault
-============== ===== ======= ===================================================
+=============== ===== ======= ===================================================
+port            dir   width   function
+=============== ===== ======= ===================================================
+``clk``         in    1       core clock, 120.24 MHz (8.316 ns), 50 ns in shift
+``rst_n``       in    1       reset, active low, asynchronous to ``clk``
+``road_valid``  in    1       input word valid
+``road_ready``  out   1       input word accepted when high with ``road_valid``
+``road_data``   in    128     input word
+``track_valid`` out   1       output word valid
+``track_ready`` in    1       output word accepted when high with ``track_valid``
+``track_data``  out   128     output word
+``scan_en``     in    1       scan shift enable
+``scan_mode``   in    1       test mode: reset bypass, clock gates transparent
+``scan_in``     in    8       scan chain inputs
+``scan_out``    out   8       scan chain outputs
+``bist_en``     in    1       memory BIST mode
+``bist_start``  in    1       starts the march test
+``bist_done``   out   1       march test finished
+``bist_fail``   out   1       march test found a fault
+=============== ===== ======= ===================================================
 
 The design is built with ``TILES`` = 4 fitter tiles, the count that the
 first synthesis set (plan, Size).
@@ -38,13 +38,13 @@ first synthesis set (plan, Size).
 Operating modes
 ---------------
 
-======== ============ ============= ========== =================================
-mode     ``scan_mode`` ``scan_en``  ``bist_en`` ``clk`` period
-======== ============ ============= ========== =================================
-func     0            0             0          8.316 ns
-shift    1            1             0          50 ns
-mbist    0            0             1          8.316 ns
-======== ============ ============= ========== =================================
+======== ============= =========== =========== =================================
+mode     ``scan_mode`` ``scan_en`` ``bist_en`` ``clk`` period
+======== ============= =========== =========== =================================
+func     0             0           0           8.316 ns
+shift    1             1           0           50 ns
+mbist    0             0           1           8.316 ns
+======== ============= =========== =========== =================================
 
 ``bist_en`` and ``scan_mode`` change only while ``rst_n`` is low, no earlier
 than 2 cycles after ``rst_n`` falls and no later than 2 cycles before it
@@ -97,20 +97,20 @@ packet together.
 Road packet
 ~~~~~~~~~~~
 
-=========== ============ =====================================================
-word        bits         field
-=========== ============ =====================================================
-0           ``[127]``    ``F`` = 1
+=========== ============= =====================================================
+word        bits          field
+=========== ============= =====================================================
+0           ``[127]``     ``F`` = 1
 0           ``[126:125]`` type = 0
 0           ``[124:116]`` sector (0 to 511)
 0           ``[115:104]`` hit counts, layer ``l`` at ``[104+2l +: 2]``
-0           ``[103:90]`` ignored
-0           ``[89:0]``   coordinates of layers 0 to 2
-1           ``[127]``    ``F`` = 0
+0           ``[103:90]``  ignored
+0           ``[89:0]``    coordinates of layers 0 to 2
+1           ``[127]``     ``F`` = 0
 1           ``[126:106]`` ignored
-1           ``[105:90]`` road tag
-1           ``[89:0]``   coordinates of layers 3 to 5
-=========== ============ =====================================================
+1           ``[105:90]``  road tag
+1           ``[89:0]``    coordinates of layers 3 to 5
+=========== ============= =====================================================
 
 The 180 coordinate bits form ``X = {word1[89:0], word0[89:0]}``. Hit ``h``
 (0 to 2) of layer ``l`` (0 to 5) is the unsigned 10-bit value
@@ -120,15 +120,15 @@ the other coordinates of that layer are ignored.
 Constant write packet
 ~~~~~~~~~~~~~~~~~~~~~
 
-=========== ============ =====================================================
-word        bits         field
-=========== ============ =====================================================
+=========== ============= =====================================================
+word        bits          field
+=========== ============= =====================================================
 0           ``[124:116]`` sector
 0           ``[115:112]`` word index (0 to 8)
-0           ``[111:0]``  ignored
-1           ``[126:64]`` ignored
-1           ``[63:0]``   constant word
-=========== ============ =====================================================
+0           ``[111:0]``   ignored
+1           ``[126:64]``  ignored
+1           ``[63:0]``    constant word
+=========== ============= =====================================================
 
 A word index of 9 to 15 writes nothing.
 
