@@ -26,15 +26,17 @@ registers, ordering, reset, BIST), `plan.rst` (structure, pipeline, clocking,
 size, budgets and the implementation), `design_review.rst`,
 `integration.rst`, `verification.rst` and `release.rst`.
 
-## Release 1.1, in progress
+## Release 1.1, deferred
 
-Release 1.1 recovers the power that release 1.0's clock trees wasted. The
-trees are now built from their loads (plan, Clock tree; the tries are in
+Release 1.1 is to recover the power that release 1.0's clock trees wasted.
+Its work is deferred, with the flow on main as it stands: the trees are
+built from their loads (plan, Clock tree; the tries are in
 `runs/clock_trees.rst`), and `make report-power` splits sign-off's power
 table by class. One `make signoff` from a clean checkout of 65f4710 built
 tile-r9 and top-r16. It is a development build: the top's sign-off fails
-on port skew, and its hand-off views are not yet committed, so 1.1 is not
-released and release 1.0 stays the signed-off design.
+on port skew, and its hand-off views are not committed, so 1.1 is not
+released and release 1.0 (6d24f1c) stays the signed-off design. A
+`make signoff` on main builds this development layout, not release 1.0's.
 
 | figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | run |
 |---|---|---|---|---|
