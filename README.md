@@ -145,8 +145,9 @@ Open and weak (`doc/release.rst` lists each with its figure):
   script has not yet run end to end from a clean checkout (about three and
   a half hours).
 
-- The kit's stricter antenna deck leaves two top nets at 200.6 and 200.4
-  against 200, which stand in `scripts/antenna_standing.txt`.
+- In release 1.0, the kit's stricter antenna deck leaves two top nets at
+  200.6 and 200.4 against 200, which stand in
+  `scripts/antenna_standing.txt`.
 - On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
   platform's 0.1.3 that the flow and sign-off read) flat timing missed setup
   by 0.021 ns on one path from `u_cfg/tile_enable[2]` to an SRAM address
