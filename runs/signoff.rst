@@ -285,3 +285,34 @@ d6431f8), which balanced the port registers' clocks. It read 143.90 mW,
 missed port skew at 0.510 ns. The ECO was reverted, and ``runs/signoff.csv``
 keeps top-s14's figures (``excerpts/tf_top_signoff_s15.txt``,
 ``clock_trees.rst``).
+
+Crossings on the current layout
+-------------------------------
+
+The top's crossing entry for the tiles' track words named the bus
+``g_tile[*].u_tile.trk_data``, which sign-off reads as all 128 bits of
+each tile, taken as scheme ``other`` on the reason alone. Its reason holds
+only for bits 110 to 124, which the tile ties to zero, so the entry now
+names those 15 bits, as the tile's ``[[allow]]`` does. The other entries of
+both levels were read against their reasons: the two reset entries name
+``rst_n`` alone, and ``g_link*.u_lockup.u_cell`` matches the 16 lockup
+latches that its reason describes (structure: 16 listed latches).
+
+``make`` in a clean checkout of d4443ff (flows at 12 threads) built
+tile-r10 and top-r17, the layout that main builds now. The tile's three
+Liberty views give a clock arc to every bit of ``trk_data`` but 110 to 124.
+
+============== ======== ========================== =========== ============================================
+run            level    layout                     verdict     failed checks
+============== ======== ========================== =========== ============================================
+top-s16        tf_top   top-r17, global route      (partial)   none; structure and crossings only
+============== ======== ========================== =========== ============================================
+
+top-s16 read the global-routed database (``5_1_grt.odb``), with the
+configuration of 0044510 and that database in ``[files]``, while detailed
+routing ran. Both checks pass: no unlisted crossing and no unclocked
+register in func or mbist, and the narrowed entry takes 120 crossings,
+the 15 bits of each of the four tiles into the two registers of the track
+merge's first stage that hold them (``out_data`` and ``skid_data``). The
+shift-mode entry for ``rst_n`` takes no crossing, since sign-off searches
+shift mode only for its chains (``excerpts/tf_top_crossings_s16.txt``).
