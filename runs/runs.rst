@@ -251,3 +251,23 @@ corner), and their hold is the worst over the corners.
      - 0 (sign-off)
      - 662,570
      - ``clock_trees.rst``, ``signoff.rst``
+   * - tile-r10
+     - tf_tile
+     - GDS, the build steps of ``make signoff`` in a clean checkout of d4443ff (12 threads); lead file as tile-r9's; no sign-off run
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - ``signoff.rst``
+   * - top-r17
+     - tf_top
+     - GDS and ECO, the same build; crossing check top-s17 (structure and crossings pass)
+     - +0.164 (ECO, slow)
+     - 0.000
+     - +0.092 (ECO, fast)
+     - 0
+     - 0
+     - --
+     - ``signoff.rst``

@@ -298,14 +298,19 @@ both levels were read against their reasons: the two reset entries name
 ``rst_n`` alone, and ``g_link*.u_lockup.u_cell`` matches the 16 lockup
 latches that its reason describes (structure: 16 listed latches).
 
-``make`` in a clean checkout of d4443ff (flows at 12 threads) built
-tile-r10 and top-r17, the layout that main builds now. The tile's three
-Liberty views give a clock arc to every bit of ``trk_data`` but 110 to 124.
+The flow's build steps of ``make signoff`` (tile build and views, top
+build and ECO), run in a clean checkout of d4443ff with an empty build
+folder and the flows at 12 threads, built tile-r10 and top-r17, the layout
+that main builds now, in 4 h 10 min. The tile's lead file reads 1.553 and
+0.687 ns, as tile-r9's did, and the top's ECO reads +0.164 ns of setup at
+the slow corner. The tile's three Liberty views give a clock arc to every
+bit of ``trk_data`` but 110 to 124.
 
 ============== ======== ========================== =========== ============================================
 run            level    layout                     verdict     failed checks
 ============== ======== ========================== =========== ============================================
 top-s16        tf_top   top-r17, global route      (partial)   none; structure and crossings only
+top-s17        tf_top   top-r17 ECO                (partial)   none; structure and crossings only
 ============== ======== ========================== =========== ============================================
 
 top-s16 read the global-routed database (``5_1_grt.odb``), with the
@@ -316,3 +321,9 @@ the 15 bits of each of the four tiles into the two registers of the track
 merge's first stage that hold them (``out_data`` and ``skid_data``). The
 shift-mode entry for ``rst_n`` takes no crossing, since sign-off searches
 shift mode only for its chains (``excerpts/tf_top_crossings_s16.txt``).
+
+top-s17 ran the same two checks with the configuration as committed, on
+the final database of top-r17's ECO. Its items and its crossing table
+equal top-s16's (``excerpts/tf_top_crossings_s17.txt``), so no bit of a
+tile's track word is reported and nothing is left to mend or to list in
+``signoff/pending``. No whole sign-off run was made on top-r17.

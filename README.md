@@ -120,8 +120,11 @@ netlists, constraints for every mode of both levels, scan chains stitched
 at both levels, both levels built from a clean checkout and signed off as
 above, flat timing met in every mode at both corners, the hand-off set
 (`handoff/`, `make handoff`), the integration notes and the reports across
-the hierarchy (`make reports`, `runs/reports.rst`). `signoff/pending` is
-empty.
+the hierarchy (`make reports`, `runs/reports.rst`). The top's crossing
+entry for the tiles' track words names only the 15 bits that the tile ties
+to zero, and the structure and crossing checks pass on the layout that main
+builds, top-r17 from d4443ff (top-s17, `runs/signoff.rst`, Crossings on the
+current layout). `signoff/pending` is empty.
 
 Open and weak (`doc/release.rst` lists each with its figure):
 
