@@ -311,6 +311,9 @@ run            level    layout                     verdict     failed checks
 ============== ======== ========================== =========== ============================================
 top-s16        tf_top   top-r17, global route      (partial)   none; structure and crossings only
 top-s17        tf_top   top-r17 ECO                (partial)   none; structure and crossings only
+top-s18        tf_top   top-r17 ECO                FAIL        clocks: port skew 0.602 ns against 0.5 at
+                                                               the slow corner (func, mbist); parasitics,
+                                                               slack and clocks only
 ============== ======== ========================== =========== ============================================
 
 top-s16 read the global-routed database (``5_1_grt.odb``), with the
@@ -327,3 +330,10 @@ the final database of top-r17's ECO. Its items and its crossing table
 equal top-s16's (``excerpts/tf_top_crossings_s17.txt``), so no bit of a
 tile's track word is reported and nothing is left to mend or to list in
 ``signoff/pending``. No whole sign-off run was made on top-r17.
+
+top-s18 (``--only parasitics,slack,clocks``) read top-r17 as top-s14 read
+top-r16: setup +0.164 ns, hold +0.076 ns, and port skew 0.602 ns at the
+slow corner in func and mbist, ``u_road_in/word[127]`` at 2.733 ns against
+a mean of 3.334 ns, 64 of 274 port registers over. The layout that main
+builds therefore still fails the top's sign-off on port skew, as the
+README's release 1.1 section says (``excerpts/tf_top_signoff_s18.txt``).

@@ -36,7 +36,9 @@ table by class. One `make signoff` from a clean checkout of 65f4710 built
 tile-r9 and top-r16. It is a development build: the top's sign-off fails
 on port skew, and its hand-off views are not committed, so 1.1 is not
 released and release 1.0 (6d24f1c) stays the signed-off design. A
-`make signoff` on main builds this development layout, not release 1.0's.
+`make signoff` on main builds this development layout, not release 1.0's:
+built again from d4443ff as top-r17, it read the same setup, hold and port
+skew as top-r16 (top-s18, `runs/signoff.rst`).
 
 | figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | run |
 |---|---|---|---|---|
