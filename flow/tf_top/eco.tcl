@@ -168,6 +168,17 @@ foreach latch [$block getInsts] {
 }
 puts "Lockups and trunk registers moved to a leaf net: $moved"
 
+# PORT REGISTER CLOCKS
+# The tree stage balances the port registers with placement estimates
+# (clock_tree.tcl). Here the extracted wires judge them again, and a port
+# register more than 0.40 ns before their mean at the slow corner gets
+# delay cells, which leaves 0.1 ns of sign-off's 0.5 ns for the difference
+# between this extraction and sign-off's.
+source $::env(PROJECT_DIR)/flow/tf_top/port_clocks.tcl
+set port_registers [port_clock_registers]
+port_clock_balance $port_registers 0.40 eco_portclk_delay 0
+port_clock_spread $port_registers "Port registers after the balance"
+
 # REPAIR
 # The resizer has no parasitics for the nets that the edits above create and
 # takes wire load models for them (EST-0027). On top-r12 repair_design then

@@ -1,6 +1,4 @@
-source $::env(PROJECT_DIR)/flow/common/clock_fanout.tcl
-source $::env(PROJECT_DIR)/flow/tf_top/macro_clocks.tcl
-source $::env(PROJECT_DIR)/flow/tf_top/clock_slew.tcl
+source $::env(PROJECT_DIR)/flow/tf_top/clock_tree.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
