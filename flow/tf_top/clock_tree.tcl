@@ -20,12 +20,11 @@ foreach gate [port_clock_gates $port_registers] {
 source $::env(PROJECT_DIR)/flow/tf_top/macro_clocks.tcl
 source $::env(PROJECT_DIR)/flow/tf_top/clock_slew.tcl
 
-# The port registers are then brought within 0.40 ns of their mean at the
-# slow corner, with placement estimates, by delay cells ahead of the early
-# ones. The branch behind the output gate, about 0.77 ns from the gate's
-# clock pin to its registers, sets that bar: the gate and the road input
-# words lie about half of it before the mean and the track output words
-# half of it after.
+# The port registers are then brought within 0.40 ns of their own mean at
+# the slow corner, with placement estimates, by delay cells ahead of the
+# early ones: this draws the road input words, which the builder leaves
+# early, toward the rest. The ECO judges them again against the mean of all
+# flops, sign-off's reference, on extracted wires (eco.tcl).
 estimate_parasitics -placement
 port_clock_balance $port_registers 0.40 portclk_delay 1
 port_clock_spread $port_registers "Port registers after the tree"

@@ -168,17 +168,6 @@ foreach latch [$block getInsts] {
 }
 puts "Lockups and trunk registers moved to a leaf net: $moved"
 
-# PORT REGISTER CLOCKS
-# The tree stage balances the port registers with placement estimates
-# (clock_tree.tcl). Here the extracted wires judge them again, and a port
-# register more than 0.40 ns before their mean at the slow corner gets
-# delay cells, which leaves 0.1 ns of sign-off's 0.5 ns for the difference
-# between this extraction and sign-off's.
-source $::env(PROJECT_DIR)/flow/tf_top/port_clocks.tcl
-set port_registers [port_clock_registers]
-port_clock_balance $port_registers 0.40 eco_portclk_delay 0
-port_clock_spread $port_registers "Port registers after the balance"
-
 # REPAIR
 # The resizer has no parasitics for the nets that the edits above create and
 # takes wire load models for them (EST-0027). On top-r12 repair_design then
@@ -189,7 +178,31 @@ port_clock_spread $port_registers "Port registers after the balance"
 # flow's setup margin. With -allow_setup_violations and 0.05 ns on top-r12,
 # setup fell from +0.019 to +0.003 ns at sign-off, and flat timing, which
 # derates the tile's own clock tree, read the context bus at +0.008 ns.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# The setup repair sizes gates and swaps pins only. Its buffer moves build
+# each net's tree from the global routes, which the routed layout does not
+# hold whole for every net: they stopped on one (RSZ-0074) or crashed.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the port registers within 0.5 ns of the mean clock
+# arrival of all the registers at every corner. The tree stage balances
+# them with placement estimates (clock_tree.tcl); here the extracted wires
+# judge them against that mean. A port register more than 0.40 ns after it
+# has delay cells of the tree stage taken out ahead of it, and one more
+# than 0.40 ns before it gets delay cells, which leaves 0.1 ns for the
+# difference between this extraction and sign-off's. It comes between the
+# setup repair and the hold repair, which mends the hold that a clock made
+# earlier takes from the next flop of its scan chain.
+source $::env(PROJECT_DIR)/flow/tf_top/port_clocks.tcl
+set port_registers [port_clock_registers]
+port_clock_spread $port_registers "Port registers before the balance"
+puts [format "Mean clock arrival of all flops %.3f ns" [port_clock_flop_mean]]
+port_clock_settle $port_registers 0.40 eco_portclk_delay
+port_clock_balance $port_registers 0.40 eco_portclk_delay 0 flops
+port_clock_spread $port_registers "Port registers after the balance"
+puts [format "Mean clock arrival of all flops %.3f ns" [port_clock_flop_mean]]
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # PLACEMENT
@@ -218,6 +231,9 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $::port_clock_reroute {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   eco_unroute $net

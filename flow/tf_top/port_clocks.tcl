@@ -1,15 +1,18 @@
 # PORT REGISTER CLOCKS
 # Sign-off holds the registers on port paths, a clock gate on a port path
-# among them, within 0.5 ns of their mean clock arrival at every corner. The
+# among them, within 0.5 ns of the mean clock arrival of all the top's flops
+# at every corner, the same mean from which the port budgets count. The
 # top's port registers are the 128 road input words, on ungated leaves near
 # the clock's entry at the north edge, and the 128 track output words behind
 # the output clock gate, whose enable comes from track_ready, so that the
 # gate is a port register as well. The gate and its words can both lie near
 # the mean only if the branch between them is short. The procedures here
 # find the port registers as sign-off's port budgets do, build the branch
-# behind such a gate in two levels, and put a delay cell ahead of a leaf
-# whose port registers come too early. The tree stage (clock_tree.tcl) and
-# the ECO (eco.tcl) use them.
+# behind such a gate again, and move port registers' clocks with delay
+# cells: the tree stage (clock_tree.tcl) puts them in, against the port
+# registers' own mean with placement estimates, and the ECO (eco.tcl) takes
+# out and puts in such cells against the mean of all flops on its
+# extracted wires.
 
 # Registers and clock gates that a data input reaches, and registers that
 # drive an output through buffers, the scan chains' last flops among them.
@@ -128,6 +131,7 @@ set ::port_clock_count 0
 if {![info exists ::port_clock_leaf_cell]} { set ::port_clock_leaf_cell sg13g2_buf_8 }
 if {![info exists ::port_clock_mid_cell]} { set ::port_clock_mid_cell sg13g2_buf_16 }
 if {![info exists ::port_clock_mid_group]} { set ::port_clock_mid_group 8 }
+if {![info exists ::port_clock_leaf_group]} { set ::port_clock_leaf_group 8 }
 if {![info exists ::port_clock_root_cell]} { set ::port_clock_root_cell sg13g2_buf_16 }
 
 # The branch behind a clock gate whose registers are port registers, built
@@ -175,7 +179,7 @@ proc port_clock_rebuild_branch {gate} {
       error "port_clock_rebuild_branch: net [$net getName] behind [$gate getName] still connected"
     }
   }
-  set leaves [port_clock_buffer_groups $sinks $::port_clock_leaf_cell portclk_leaf 8]
+  set leaves [port_clock_buffer_groups $sinks $::port_clock_leaf_cell portclk_leaf $::port_clock_leaf_group]
   set levels 0
   set loads [lmap inst $leaves { $inst findITerm A }]
   while {[llength $loads] > 8} {
@@ -254,7 +258,8 @@ proc port_clock_delay_cells {short} {
 }
 
 # Port registers and port gates that come more than `window` before the
-# port mean get delay cells: a leaf that drives registers alone gets them
+# mean get delay cells, the mean being the port registers' own or, with
+# `reference` flops, that of all flops (port_clock_flop_mean): a leaf that drives registers alone gets them
 # ahead of its buffer, for the earliest port register on it; a gate, or a
 # register on a net that drives more than registers, gets them ahead of its
 # own clock pin. Each round aims 0.05 ns inside the window, and the mean
@@ -262,10 +267,14 @@ proc port_clock_delay_cells {short} {
 # more than `window` after the mean is reported. With `estimate` set the
 # wires are estimated again after each round, as at the tree stage; the ECO
 # keeps its extracted ones. Returns the cells put in.
-proc port_clock_balance {registers window prefix estimate} {
+proc port_clock_balance {registers window prefix estimate {reference port}} {
   set inserted 0
   for {set round 1} {$round <= 6} {incr round} {
     lassign [port_clock_spread $registers "Port registers, balance round $round"] mean arrivals
+    if {$reference eq "flops"} {
+      set mean [port_clock_flop_mean]
+      puts [format "Mean clock arrival of all flops %.3f ns" $mean]
+    }
     set short_of [dict create]
     set late 0
     foreach item $arrivals {
@@ -307,4 +316,138 @@ proc port_clock_balance {registers window prefix estimate} {
   }
   puts "Delay cells ahead of early port registers: $inserted"
   return $inserted
+}
+
+# Mean clock arrival of all the top's flops, the reference of sign-off's
+# port budgets and of its port skew.
+proc port_clock_flop_mean {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set arrival [port_clock_arrival $inst]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} { error "port_clock_flop_mean: no flop is timed" }
+  return [expr {$total / $count}]
+}
+
+# Delay cells that the tree stage put in (portclk_delay_*) on the way from
+# the clock root to an instance's clock pin, through buffers and clock
+# gates, nearest first.
+proc port_clock_upstream_delays {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[$cell findITerm A] ne "NULL" && [$cell findITerm X] ne "NULL"} {
+      if {[string match *portclk_delay_* [$cell getName]] && ![string match *eco_portclk* [$cell getName]]} {
+        lappend found $cell
+      }
+      set iterm [$cell findITerm A]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# Instances whose clock pins a cell's output reaches through buffers and
+# clock gates.
+proc port_clock_downstream {cell} {
+  set found {}
+  set nets [list [[$cell findITerm X] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match *lgcp* $master]} {
+        lappend found $load
+        lappend nets [[$load findITerm GCLK] getNet]
+      } elseif {[$load findITerm A] ne "NULL" && [$load findITerm X] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$load findITerm X] getNet]
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+# A delay cell taken out: its loads go to its input net, which is routed
+# again (port_clock_reroute).
+set ::port_clock_reroute {}
+proc port_clock_remove {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+  lappend ::port_clock_reroute $input
+}
+
+# The ECO's balance, against the mean of all flops on extracted wires. A
+# port register or port gate more than `window` after that mean has the
+# tree stage's delay cells on its way from the root taken out, one at a
+# time, each where it most lowers the largest distance from the mean among
+# the port registers behind it; those before the mean get delay cells
+# (port_clock_balance). Returns the cells taken out.
+proc port_clock_settle {registers window prefix} {
+  set removed 0
+  for {set step 0} {$step < 12} {incr step} {
+    set mean [port_clock_flop_mean]
+    set offset [dict create]
+    foreach inst $registers {
+      set arrival [port_clock_arrival $inst]
+      if {$arrival ne ""} { dict set offset $inst [expr {$arrival - $mean}] }
+    }
+    set candidates [dict create]
+    dict for {inst value} $offset {
+      if {$value <= $window} continue
+      foreach cell [port_clock_upstream_delays $inst] { dict set candidates $cell 1 }
+    }
+    set best ""
+    set best_gain 0.01
+    foreach cell [dict keys $candidates] {
+      set delay [expr {[get_property [sta::find_pin "[$cell getName]/X"] arrival_max_rise] -
+        [get_property [sta::find_pin "[$cell getName]/A"] arrival_max_rise]}]
+      set before 0.0
+      set after 0.0
+      foreach inst [port_clock_downstream $cell] {
+        if {![dict exists $offset $inst]} continue
+        set value [dict get $offset $inst]
+        set before [expr {max($before, abs($value))}]
+        set after [expr {max($after, abs($value - $delay))}]
+      }
+      if {$before - $after > $best_gain} {
+        set best $cell
+        set best_gain [expr {$before - $after}]
+      }
+    }
+    if {$best eq ""} break
+    puts [format "Delay cell %s taken out: largest distance from the mean behind it %.3f ns less" \
+      [$best getName] $best_gain]
+    port_clock_remove $best
+    incr removed
+  }
+  puts "Delay cells of the tree stage taken out: $removed"
+  return $removed
 }
