@@ -28,7 +28,7 @@ done
 status=0
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 cat "$out.typ" >"$out"
-grep -E '^(latency|port_skew)_' "$out.slow" "$out.fast" | sed 's/^[^:]*://' >>"$out"
+grep -E '^(latency|port_skew|port_skew_flops)_' "$out.slow" "$out.fast" | sed 's/^[^:]*://' >>"$out"
 for corner in typ slow fast; do
   grep -q '^done' "$out.$corner" || { echo "tree_metrics: the $corner session did not finish ($out.$corner.log)"; status=1; }
 done

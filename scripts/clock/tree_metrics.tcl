@@ -154,6 +154,17 @@ foreach corner [list [tm_env TREE_CORNER]] {
     tm_put [format "port_skew_%s mean %.3f early %.3f late %.3f registers %d" $corner $port_mean \
       [expr {$port_mean - [lindex $port_arrivals 0]}] [expr {[lindex $port_arrivals end] - $port_mean}] \
       [llength $port_arrivals]]
+    # Sign-off's port skew counts from the mean of all flops instead.
+    set flop_arrivals {}
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+      set a [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+      if {$a ne "" && abs($a) < 1e3} { lappend flop_arrivals $a }
+    }
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    tm_put [format "port_skew_flops_%s mean %.3f early %.3f late %.3f flops %d" $corner $flop_mean \
+      [expr {$flop_mean - [lindex $port_arrivals 0]}] [expr {[lindex $port_arrivals end] - $flop_mean}] \
+      [llength $flop_arrivals]]
   }
   if {$corner eq "typ"} {
     tm_put [format "clock_slew_typ_ps %.1f %s" [expr {$worst_slew * 1000.0}] $worst_slew_pin]
