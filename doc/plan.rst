@@ -500,6 +500,38 @@ left a leaf net 2 mm wide in the road input block at 328 ps of slew at the
 typical corner (limit 150 ps, run top-v2). Hold is then repaired with both
 corners loaded.
 
+Sign-off holds the top's port registers within 0.5 ns of the mean clock
+arrival of all the top's flops, the mean from which the port budgets
+count, at every corner. They are the 128 road input words, the 128 track
+output words and the few control, BIST and scan tail registers on port
+paths, and the clock gates whose enable comes from ``track_ready``: the
+output gate, whose registers are the track output words, and the two gates
+of the merge's centre stage. The gate and its words can both lie near the
+mean only if the branch between them is short, and the builder's branch,
+split for fanout, takes 0.95 to 0.97 ns at the slow corner with placement
+estimates (run top-r18; Clock trees of release 1.1, Port registers).
+``flow/tf_top/port_clocks.tcl`` therefore builds that branch again before
+the gates are moved: one sg13g2_buf_16 beside the gate, the kit's weakest
+clock driver, then sg13g2_buf_16 above groups of eight leaves, and leaves
+of sg13g2_buf_8 for groups of eight registers split by place, which takes
+0.77 ns. At best the gate then lies half of that before the mean and its
+words half of it after.
+
+The port registers' clocks are then moved with delay cells
+(sg13g2_buf_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1, and
+sg13g2_buf_4 last ahead of a gate's or register's own clock pin). After
+the macro moves and the slew sizing, the tree stage brings them within
+0.40 ns of their own mean with placement estimates, which draws the road
+input words, early on the builder's leaves near the clock's entry, toward
+the rest. The ECO then judges them against the mean of all flops on its
+extracted wires, which come within 3 ps of sign-off's mean: a delay cell
+of the tree stage ahead of a port register more than 0.40 ns late comes
+out, and a port register more than 0.40 ns early gets delay cells. On
+top-r18 that took out the two cells ahead of the output gate, and sign-off
+read 0.433 ns at the slow corner (run top-s21). The ECO balances between
+its setup repair and its hold repair, which mends the hold that an earlier
+clock takes from the next flop of a scan chain.
+
 Floorplan and routing
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -194,3 +194,93 @@ hand-off check, the chi-square latency self-test, ``make reports``, and the
 power report's self-test within ``make signoff``. The ECO's diode rounds
 did not run, since check_antennas found no violation after routing, so the
 fix of their report name is not yet exercised.
+
+Port registers
+--------------
+
+Sign-off's port skew check holds each register on a port path within
+0.5 ns of the mean clock arrival of all the top's 5,122 flops, the mean
+from which the port budgets count, at every corner. The 274 port registers
+are the 128 road input words, the 128 track output words, the output clock
+gate and the two gates of the merge's centre stage (their enables come
+from ``track_ready``), and the control, BIST and scan tail registers on
+port paths. The flow finds 278 of them (``port_clock_registers`` in
+``flow/tf_top/port_clocks.tcl``, which counts all eight scan tails).
+
+The build of this work: the tile's build steps of ``make signoff`` at
+e3bff20 gave tile-r11 (lead file 1.5532 / 0.6866 ns as tile-r9's;
+tile-s11, SIGNOFF PASS), and the top's build steps at 5366206 gave
+top-r18, all at 12 threads. Its placement is that of e3bff20, since
+5366206 changes only the tree stage and the ECO.
+
+The tree is judged before timing repair on the builder's snapshot of
+top-r18 (``CTS_SNAPSHOTS = 1``) with ``scripts/clock/port_try.sh``, which
+runs the tree steps (``flow/tf_top/clock_tree.tcl``) and
+``tree_metrics.sh``. With the builder's branch, the output gate's clock
+pin comes 0.95 to 0.97 ns before its words at the slow corner, late derate
+included, and ``tree_metrics.sh`` reads 0.642 ns of port skew against the
+port registers' own mean (0.602 ns at sign-off on top-r16). The branch
+behind the gate is built again, and the tries of its shape read, from the
+gate's clock pin to its words:
+
+================================================== =============
+branch behind the output gate                      gate to words
+                                                   (ns, slow)
+================================================== =============
+builder's                                          0.95 to 0.97
+two sg13g2_buf_16 at the gate, sg13g2_buf_8 leaves 1.04
+sg13g2_buf_16 beside the gate, then two
+sg13g2_buf_16 over eight leaves each (taken)       0.77
+the same with four sg13g2_buf_16 over four leaves  0.75
+two sg13g2_buf_8 at the gate, no buffer beside it  1.02
+leaves of four registers instead of eight          no gain
+================================================== =============
+
+The gate, sg13g2_slgcp_1, takes 0.26 ns to drive one sg13g2_buf_16 beside
+it and 0.54 ns to drive two placed at their leaves' centre, and each
+buffer level takes 0.17 ns, so the three levels that the fanout limit of 8
+needs for 128 registers leave about 0.77 ns.
+
+5366206 then balanced the port registers at the tree stage against their
+own mean with placement estimates, within 0.40 ns: 84 delay cells, and
+-0.417 / +0.377 ns about that mean at the end of the tree stage. top-r18
+was routed with them, and its ECO put in five more. Sign-off read:
+
+.. code-block:: text
+
+   top-s19  port_skew/func/slow_1p08V_125C/clk: 0.68748 ns (at most 0.5),
+            u_track_merge/track_data[61]$_DFF_P_/CLK at 4.024, mean 3.337;
+            128 of 274 port registers over
+
+The mean is that of all flops: the ECO's extraction gives 3.503 ns with
+the late derate, 3.336 ns without, against sign-off's 3.337 ns. Against
+it the road input words lay at -0.02 to +0.25 ns, the gates at -0.03 ns
+and the track output words at +0.69 to +0.72 ns, since the tree stage's
+rounds had put two delay cells ahead of the output gate while the track
+output words pulled the port registers' own mean late. 65c5ce9 makes the
+ECO hold the port registers to the mean of all flops on its extracted
+wires: a delay cell of the tree stage ahead of a late port register comes
+out where that most lowers the largest distance from the mean behind it,
+and a port register more than 0.40 ns early gets delay cells. On a copy of
+top-r18 the two delay cells ahead of the output gate came out, which put
+the gate at -0.37 ns and the track output words at +0.40 to +0.42 ns,
+late derate included, and no register was early. The ECO's setup repair
+is held to sizing and pin swaps there, since its buffer moves stopped on
+the global route of ``u_cfg/_010_`` (RSZ-0074) once no new net put the
+resizer on wire load models; its result on top-r18 is the one it gave
+before. Sign-off on that ECO (``excerpts/tf_top_signoff_s21.txt``):
+
+.. code-block:: text
+
+   top-s21  port_skew/func/slow_1p08V_125C/clk: 0.43306 ns (at most 0.5),
+            u_track_merge/track_data[61]$_DFF_P_/CLK at 3.762, mean 3.329;
+            0 of 274 port registers over
+            port_skew typical 0.26356 ns, fast 0.16351 ns; mbist as func
+            setup +0.117 ns, hold +0.128 ns (slow), +0.077 ns (fast)
+
+The words lie 0.433 ns after the mean and the gate about 0.35 ns before
+it, so about 0.07 ns of the bar is left at the slow corner; the extraction
+at the ECO read 0.399 ns without the derate. The tree stage still balances
+against the port registers' own mean, which draws the early road input
+words up, and the ECO settles the rest; a tree stage that aimed at the
+mean of all flops was not tried.

@@ -271,3 +271,23 @@ corner), and their hold is the worst over the corners.
      - 0
      - --
      - ``signoff.rst``
+   * - tile-r11
+     - tf_tile
+     - GDS, the tile's build steps of ``make signoff`` in a clean checkout of e3bff20 (12 threads); lead file as tile-r9's (1.5532 / 0.6866 ns); sign-off tile-s11 (SIGNOFF PASS)
+     - +0.347 (sign-off)
+     - 0.000
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 760,032
+     - ``clock_trees.rst``, ``signoff.rst``
+   * - top-r18
+     - tf_top
+     - GDS and ECO; synthesis to placement at e3bff20 by the build steps of ``make signoff``, tree stage to GDS at 5366206 (12 threads), port branch built again and port registers balanced; ECO of 5366206: sign-off top-s19 and top-s20 (FAIL: port skew 0.687 ns, and ``rebuilt``); ECO of 65c5ce9: top-s21 on a copy and top-s22 (SIGNOFF OPEN, ``rebuilt`` pending; port skew 0.433 ns)
+     - +0.117 (sign-off)
+     - 0.000
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 662,303
+     - ``clock_trees.rst``, ``signoff.rst``

@@ -337,3 +337,49 @@ slow corner in func and mbist, ``u_road_in/word[127]`` at 2.733 ns against
 a mean of 3.334 ns, 64 of 274 port registers over. The layout that main
 builds therefore still fails the top's sign-off on port skew, as the
 README's release 1.1 section says (``excerpts/tf_top_signoff_s18.txt``).
+
+Port skew on the current layout
+-------------------------------
+
+The build steps of ``make signoff`` ran in a clean checkout, with an empty
+build folder and 12 threads: the tile's at e3bff20 (tile-r11), the top's
+synthesis to placement at e3bff20 and its tree stage to GDS at 5366206,
+which changes only the tree stage and the ECO (top-r18). The tree and the
+ECO are described in ``clock_trees.rst``, Port registers.
+
+============== ======== ========================== =========== ============================================
+run            level    layout                     verdict     failed checks
+============== ======== ========================== =========== ============================================
+tile-s11       tf_tile  tile-r11                   PASS        none (27 checks)
+top-s19        tf_top   top-r18 ECO (5366206)      FAIL        clocks: port skew 0.687 ns against 0.5 at
+                                                               the slow corner (func, mbist); parasitics
+                                                               and clocks only
+top-s20        tf_top   top-r18 ECO (5366206)      FAIL        clocks (as top-s19), rebuilt (the committed
+                                                               views are release 1.0's); 29 passed
+top-s21        tf_top   copy of top-r18, ECO of    (partial)   none; parasitics, clocks, slack, electrical
+                        65c5ce9                                and antenna only
+top-s22        tf_top   top-r18, ECO of 65c5ce9    OPEN        rebuilt, listed in ``signoff/pending``;
+                                                               30 passed
+============== ======== ========================== =========== ============================================
+
+top-s19 and top-s20 read the track output words 0.687 ns after the mean
+of all flops (``u_track_merge/track_data[61]`` at 4.024 ns against 3.337
+ns), with every other check of top-s20 passing but ``rebuilt``: setup
++0.117 ns, hold +0.099 ns, 143.54 mW (``excerpts/tf_top_signoff_s19.txt``,
+``excerpts/tf_top_signoff_s20.txt``). top-s21 ran on a copy of top-r18 in
+a second build folder, with the ECO of 65c5ce9 made from top-r18's routed
+database: port skew 0.433 ns at the slow corner, 0.264 ns typical and
+0.164 ns fast, in func and mbist alike, setup +0.117 ns, hold +0.077 ns at
+the fast corner (``excerpts/tf_top_signoff_s21.txt``). ``rebuilt`` fails
+while ``handoff/`` holds release 1.0's views, and is listed in
+``signoff/pending`` until release 1.1.
+
+top-s22 is the recorded run of ``SIGNOFF_FROM=top_eco make signoff`` at
+268abf8 on top-r18: the ECO of 65c5ce9 ran again there and gave the DEF and
+netlist that top-s21 read, byte for byte. It ends in SIGNOFF OPEN with 30
+checks passed and ``rebuilt`` open: port skew 0.433 ns, setup +0.117 ns,
+hold +0.077 ns (fast), clock slew 111 ps, 143.54 mW with 11.76 mW in the
+top's clock (``excerpts/tf_top_signoff_s22.txt``). The steps of that
+``make signoff`` before the ECO were skipped, the tile's sign-off among
+them (tile-s11 had judged tile-r11), and its own checks after the top's
+sign-off are in the run's log only.

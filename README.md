@@ -32,38 +32,50 @@ Release 1.1 is to recover the power that release 1.0's clock trees wasted.
 Its work is deferred, with the flow on main as it stands: the trees are
 built from their loads (plan, Clock tree; the tries are in
 `runs/clock_trees.rst`), and `make report-power` splits sign-off's power
-table by class. One `make signoff` from a clean checkout of 65f4710 built
-tile-r9 and top-r16. It is a development build: the top's sign-off fails
-on port skew, and its hand-off views are not committed, so 1.1 is not
-released and release 1.0 (6d24f1c) stays the signed-off design. A
-`make signoff` on main builds this development layout, not release 1.0's:
-built again from d4443ff as top-r17, it read the same setup, hold and port
-skew as top-r16 (top-s18, `runs/signoff.rst`).
+table by class. A `make signoff` on main builds this development layout,
+not release 1.0's, and its hand-off views are not committed, so 1.1 is not
+released and release 1.0 (6d24f1c) stays the signed-off design.
 
-| figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | run |
-|---|---|---|---|---|
-| tf_tile power | 31.59 mW | at most 25.5 mW | 23.83 mW | tile-s10 |
-| tf_tile clock power | 11.64 mW | at most 5.0 mW | 4.16 mW | tile-s10 |
-| tf_top power, tiles included | 187.19 mW | at most 155 mW | 143.47 mW | top-s14 |
-| tf_top clock power | 24.27 mW | at most 12.0 mW | 11.70 mW | top-s14 |
-| tile setup / hold (fast) | +0.288 / +0.040 ns | slack >= 0 | +0.347 / +0.027 ns | tile-s10 |
-| top setup / hold | +0.110 / +0.082 ns | slack >= 0 | +0.164 / +0.076 ns | top-s14 |
-| tile clock latency, slow | 2.029 ns | (figure) | 1.737 ns | tile-s10 |
-| clock slew, typical | tile 80 ps, top 85 ps | 150 ps | tile 136 ps, top 106 ps | tile-s10, top-s14 |
-| top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | top-s14 |
-| top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | top-s14 |
-| hold buffers, top / on SRAM pins | 1,397 / 10 | (figure) | 1,876 / 370 | top-r16 |
-| MBIST run power | 229.1 mW | reported | 186.75 mW | top-s14-mbist |
-| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | `make flat-timing` |
-| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | `make view-compare` |
+The top's port registers are held within 0.5 ns of the mean clock arrival
+of all flops, which sign-off's port skew check uses: the branch behind the
+output clock gate is built again at the tree stage, and the ECO balances
+the port registers against that mean on its extracted wires (plan, Clock
+tree; `runs/clock_trees.rst`, Port registers). The build steps of `make
+signoff` gave tile-r11 (at e3bff20) and top-r18 (tree stage to GDS at
+5366206), and `SIGNOFF_FROM=top_eco make signoff` at 268abf8 ran the ECO
+of 65c5ce9 on it. Its recorded sign-off run top-s22 ends in SIGNOFF OPEN
+with 30 checks passed: port skew 0.433 ns at the slow corner against 0.5,
+and `rebuilt` open, since `handoff/` holds release 1.0's views; that item
+stands in `signoff/pending` until release 1.1. tile-s11 ends in SIGNOFF
+PASS on tile-r11 (`runs/signoff.rst`, Port skew on the current layout).
 
-tile-s10 ends in SIGNOFF PASS (27 checks). top-s14 ends in SIGNOFF FAIL on
-`clocks` and `rebuilt`. `rebuilt` fails because the committed hand-off views
-are release 1.0's. In `clocks`, 64 of the 274 registers on port paths, the
-road input words, are clocked up to 0.60 ns before the mean at the slow
-corner, against 0.5 ns (`runs/clock_trees.rst`, Result). The figures of
-both sign-off runs are in `runs/signoff.csv`, and the power tables in
-`runs/excerpts/power_tile_r9_top_r16.txt`.
+| figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | tile-r11 / top-r18 | run (r11 / r18) |
+|---|---|---|---|---|---|
+| tf_tile power | 31.59 mW | at most 25.5 mW | 23.83 mW | 23.83 mW | tile-s11 |
+| tf_tile clock power | 11.64 mW | at most 5.0 mW | 4.16 mW | 4.16 mW | tile-s11 |
+| tf_top power, tiles included | 187.19 mW | at most 155 mW | 143.47 mW | 143.54 mW | top-s22 |
+| tf_top clock power | 24.27 mW | at most 12.0 mW | 11.70 mW | 11.76 mW | top-s22 |
+| tile setup / hold (fast) | +0.288 / +0.040 ns | slack >= 0 | +0.347 / +0.027 ns | +0.347 / +0.027 ns | tile-s11 |
+| top setup / hold | +0.110 / +0.082 ns | slack >= 0 | +0.164 / +0.076 ns | +0.117 / +0.077 ns | top-s22 |
+| tile clock latency, slow | 2.029 ns | (figure) | 1.737 ns | 1.737 ns | tile-s11 |
+| clock slew, typical | tile 80 ps, top 85 ps | 150 ps | tile 136 ps, top 106 ps | tile 136 ps, top 111 ps | tile-s11, top-s22 |
+| top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | 0.433 ns | top-s22 |
+| top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | 2.620 ns | top-s22 |
+| hold buffers, top | 1,397 | (figure) | 1,876 | 1,849 | top-r18 |
+| MBIST run power | 229.1 mW | reported | 186.75 mW | not run | |
+| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | not read | |
+| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | not read | |
+
+On top-r16, top-s14 ended in SIGNOFF FAIL on `clocks` and `rebuilt`: 64
+of the 274 registers on port paths, the road input words, were clocked up
+to 0.60 ns before the mean at the slow corner. On top-r18 with the ECO of
+5366206, top-s20 failed `clocks` at 0.687 ns the other way, the track
+output words late, because that ECO had balanced the port registers
+against their own mean. The figures of the sign-off runs are in
+`runs/signoff.csv`, the power tables of tile-r9 and top-r16 in
+`runs/excerpts/power_tile_r9_top_r16.txt`, and the summary of top-s22 in
+`runs/excerpts/tf_top_signoff_s22.txt`. With 0.433 ns the port skew keeps
+0.067 ns of the bar at the slow corner.
 
 ## Release 1.0
 
@@ -125,19 +137,23 @@ above, flat timing met in every mode at both corners, the hand-off set
 the hierarchy (`make reports`, `runs/reports.rst`). The top's crossing
 entry for the tiles' track words names only the 15 bits that the tile ties
 to zero, and the structure and crossing checks pass on the layout that main
-builds, top-r17 from d4443ff (top-s17, `runs/signoff.rst`, Crossings on the
-current layout). `signoff/pending` is empty.
+builds (top-s17 on top-r17, top-s22 on top-r18). The top's port skew is
+met on that layout (0.433 ns, top-s22). `signoff/pending` lists one item,
+the top's `rebuilt`, until release 1.1 commits its hand-off views.
 
 Open and weak (`doc/release.rst` lists each with its figure):
 
-- Release 1.1 is not released. On top-r16 the top's port registers miss
-  the port skew limit (0.602 ns against 0.5 at the slow corner). A second
-  ECO that balanced them reached 0.510 ns but took the top's clock power to
-  12.13 mW, over its 12.0 mW target, and was reverted. The SRAM
-  lead of 1.2 ns left 370 hold buffers on SRAM pins, and the top's
-  register skew is 2.6 ns (`runs/clock_trees.rst`, Result). The top's
-  hand-off views of 1.1 are not committed, and the release build, the
-  release runs and the 1.1 section of `doc/release.rst` wait for the fix.
+- Release 1.1 is not released. Its hand-off views are not committed, so
+  the top's `rebuilt` fails on the layout that main builds and stands in
+  `signoff/pending`; the release build, the release runs and the 1.1
+  section of `doc/release.rst` wait. The SRAM lead of 1.2 ns left 370 hold
+  buffers on SRAM pins in top-r16, and the top's register skew is 2.6 ns
+  (`runs/clock_trees.rst`, Result). Port skew is met with 0.067 ns to
+  spare at the slow corner (top-s22). The tree stage balances the port
+  registers against their own mean, which is not sign-off's reference, and
+  the ECO settles them; a tree stage aimed at the mean of all flops was not
+  tried. On top-r18 the MBIST run power, flat timing and the views'
+  comparison were not read into this README.
 - The kit's stricter antenna deck finds tile-r9 clean. On the top it ran
   only on the second ECO of top-r16 (top-s15's layout): the two nets of
   release 1.0 are gone, but two others read 202.2 (`road_dout[40]`) and
