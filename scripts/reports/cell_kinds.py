@@ -9,7 +9,8 @@ import sys
 # that the resizer, the clock tree builder and the project's hooks give.
 NAMED_KINDS = [
     ("hold buffers", r"hold\d+"),
-    ("clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_.*|eco_clkbuf_\d+|clkfanout_\d+|clkslew_\d+"),
+    ("clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_.*|eco_clkbuf_\d+|clkfanout_\d+|clkslew_\d+"
+     r"|portclk_(leaf|mid|root|delay)_\d+|eco_portclk_delay_\d+"),
     ("port buffers", r"(input|output)\d+"),
     ("scan port buffers", r"scan_(in|out)_\d+_(buffer|segment)"),
     ("repair buffers", r"(place|wire|max_length|max_cap|load_slew|fanout)\d+|eco_antenna_buf_\d+"),
