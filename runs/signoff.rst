@@ -381,5 +381,19 @@ checks passed and ``rebuilt`` open: port skew 0.433 ns, setup +0.117 ns,
 hold +0.077 ns (fast), clock slew 111 ps, 143.54 mW with 11.76 mW in the
 top's clock (``excerpts/tf_top_signoff_s22.txt``). The steps of that
 ``make signoff`` before the ECO were skipped, the tile's sign-off among
-them (tile-s11 had judged tile-r11), and its own checks after the top's
-sign-off are in the run's log only.
+them (tile-s11 had judged tile-r11). Of its 24 steps from the ECO on, 22
+passed: the hand-off views and manifest, the scan, reset, current, signal
+EM and layout checks, flat timing (func setup +0.117 ns, hold +0.189 ns
+slow and +0.060 ns fast, met in every mode), the views' comparison, the
+hand-off check, the chi-square latency and power report self-tests, and the
+strict antenna deck on the tile. Two failed:
+
+- ``reports``: the size report knew no kind for the 307 port clock cells
+  (``portclk_*``, ``eco_portclk_delay_*``). 1cc5736 counts them in the
+  clock tree, and ``make reports`` then passed on the same build, with
+  143.541 mW and 11.757 mW of top clock in 1,515 tree cells and 30 gates.
+- ``antenna_strict_top``: the kit's stricter antenna deck finds five top
+  nets over 200 without a standing entry, ``ctx_data[284]`` 200.6,
+  ``u_dispatch/net30707`` 200.5, ``const_dout[464]`` 200.5,
+  ``u_road_in/net38727`` 200.3 and ``net33864`` 200.1. Sign-off's antenna
+  check passes. The item was open before (README, Status).

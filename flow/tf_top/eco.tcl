@@ -186,7 +186,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -s
 
 # PORT REGISTER CLOCKS
 # Sign-off holds the port registers within 0.5 ns of the mean clock
-# arrival of all the registers at every corner. The tree stage balances
+# arrival of all the top's flops at every corner. The tree stage balances
 # them with placement estimates (clock_tree.tcl); here the extracted wires
 # judge them against that mean. A port register more than 0.40 ns after it
 # has delay cells of the tree stage taken out ahead of it, and one more

@@ -62,9 +62,9 @@ PASS on tile-r11 (`runs/signoff.rst`, Port skew on the current layout).
 | top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | 0.433 ns | top-s22 |
 | top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | 2.620 ns | top-s22 |
 | hold buffers, top | 1,397 | (figure) | 1,876 | 1,849 | top-r18 |
-| MBIST run power | 229.1 mW | reported | 186.75 mW | not run | |
-| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | not read | |
-| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | not read | |
+| MBIST run power | 229.1 mW | reported | 186.75 mW | not run on top-r18 | |
+| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | +0.117 / +0.189 ns (fast hold +0.060 ns), met in every mode | `make flat-timing` in the run of top-s22 |
+| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | 0.320 / 0.361 ns (slow) | `make view-compare` in the run of top-s22 |
 
 On top-r16, top-s14 ended in SIGNOFF FAIL on `clocks` and `rebuilt`: 64
 of the 274 registers on port paths, the road input words, were clocked up
@@ -152,13 +152,14 @@ Open and weak (`doc/release.rst` lists each with its figure):
   spare at the slow corner (top-s22). The tree stage balances the port
   registers against their own mean, which is not sign-off's reference, and
   the ECO settles them; a tree stage aimed at the mean of all flops was not
-  tried. On top-r18 the MBIST run power, flat timing and the views'
-  comparison were not read into this README.
-- The kit's stricter antenna deck finds tile-r9 clean. On the top it ran
-  only on the second ECO of top-r16 (top-s15's layout): the two nets of
-  release 1.0 are gone, but two others read 202.2 (`road_dout[40]`) and
-  201.3 against 200, despite the 10% margin now given to the top's antenna
-  repair, so the item stays open. The ECO's diode rounds did not run
+  tried. The MBIST run power was not measured on top-r18.
+- The kit's stricter antenna deck finds tile-r9 and tile-r11 clean. On
+  the top it read two nets at 202.2 (`road_dout[40]`) and 201.3 on the
+  second ECO of top-r16, and five at 200.1 to 200.6 against 200 on top-r18
+  with the ECO of 65c5ce9 (`ctx_data[284]` the worst), despite the 10%
+  margin given to the top's antenna repair, so the item stays open and
+  `make signoff` fails on it; sign-off's antenna check passes
+  (`runs/signoff.rst`, Port skew on the current layout). The ECO's diode rounds did not run
   there, so their named congestion report is not yet exercised.
 
 - The one-commit build ran `make signoff` at faf570b and, after the script
