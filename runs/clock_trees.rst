@@ -131,7 +131,8 @@ cause. Delaying the early word leaves by one delay cell each in the ECO was
 tried on a copy of the routed database: it brought the words within
 0.4 ns but lifted the mean, which left the output gate's clock pin 0.55 ns
 early, so that change was not taken. The fix has to balance the tree at
-the CTS stage, with the gate and the word leaves in one step, and is open.
+the CTS stage, with the gate and the word leaves in one step (Port
+registers, below, gives the fix).
 
 A second attempt was made in the ECO at d6431f8, run from the ECO stage
 (``SIGNOFF_FROM=top_eco``) on the same base of top-r16. It sized up two
@@ -152,9 +153,10 @@ buffers behind the output gate took the top's clock power from 11.70 to
 12.13 mW, over the target of 12.0 mW, and setup fell from +0.164 to +0.097
 ns. Hold is +0.067 ns and the hold buffers 1,882 (372 on SRAM pins). The
 ECO was therefore taken back, so that the repository's ECO is the one that
-built top-r16 and met the power targets. Both attempts leave the cause in
-the tree: the port registers have to be balanced when the tree is built,
-with a gated branch under 0.5 ns behind the output gate.
+built top-r16 and met the power targets. Both attempts balanced the port registers against their own mean; sign-off
+measures them against the mean of all flops, and the branch behind the
+output gate bounds how close the gate and its words can come to it (Port
+registers, below).
 
 Port skew was not among the figures by which the tries were judged.
 ``tree_metrics.sh`` now gives it (the port registers' mean clock arrival
@@ -163,7 +165,9 @@ was written again with it. At the tree stage it reads 0.601 ns on release
 1.0's tree, which ended at 0.442 ns in sign-off, and 0.602 ns on pO, whose
 settings ended at 0.602 ns in top-s14, so the estimate at the tree stage
 does not rank trees by the sign-off figure. Every other top try reads more
-(0.65 to 1.26 ns).
+(0.65 to 1.26 ns). Those figures count from the port registers' own mean;
+``tree_metrics.sh`` now also gives them from the mean of all flops, which
+is sign-off's reference (``port_skew_flops_*``, Port registers, below).
 
 The 370 hold buffers on SRAM pins show that the SRAM lead of 1.2 ns no
 longer covers the macros' input hold with the new tree, and it has to be
