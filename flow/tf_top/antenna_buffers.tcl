@@ -1,10 +1,10 @@
 # The router can join every diode of a net above the layer that breaks the
 # rule. On top-r14 ten diodes beside u_dispatch/ctx_data[18]'s D pin all
 # joined above Metal2, and its 427 um Metal2 run stayed at ratio 341. A
-# gate still over the limit gets an sg13g2_buf_8 in front of it: the long
-# wire then ends at the buffer's input, whose gate area (0.73 um2) is over
-# three times a flop input's, and the buffer drives the old gate by a short
-# wire. Such a path had 4 ns of setup slack.
+# gate still over the limit, less the margin, gets an sg13g2_buf_8 in front
+# of it: the long wire then ends at the buffer's input, whose gate area
+# (0.73 um2) is over three times a flop input's, and the buffer drives the
+# old gate by a short wire. Such a path had 4 ns of setup slack.
 proc eco_antenna_gates {report} {
   set gates {}
   set pin ""
@@ -62,10 +62,5 @@ if {[llength $gates]} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_antenna.rpt
   eco_detailed_route
-  set round 0
-  while {[check_antennas] && $round < 2} {
-    repair_antennas -allow_congestion
-    eco_detailed_route
-    incr round
-  }
+  eco_diode_rounds 2
 }

@@ -260,19 +260,43 @@ eco_detailed_route
 # The router keeps the congestion report's name as a pointer into the Tcl
 # value that last gave it, which is gone by now, so the rounds wrote their
 # report to a garbled name in the working folder. A global holds this one.
+# The rounds and the antenna buffers work to the margin of
+# antenna_margin.tcl, on every net of the routed top, whether check_antennas
+# passes it or not; the rounds end when one adds no diode. The last check
+# reads the kit's limits.
+source $::env(PROJECT_DIR)/flow/tf_top/antenna_margin.tcl
 set ::eco_diode_congestion_report $::env(REPORTS_DIR)/congestion_eco_diodes.rpt
 grt::set_congestion_report_file $::eco_diode_congestion_report
-set round 0
-while {[check_antennas] && $round < 5} {
-  repair_antennas -allow_congestion
-  eco_detailed_route
-  incr round
+
+proc eco_diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr count }
+  }
+  return $count
 }
+
+proc eco_diode_rounds {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before [eco_diode_count]
+    repair_antennas -ratio_margin $::antenna_margin -allow_congestion
+    set added [expr {[eco_diode_count] - $before}]
+    puts "Diode round $round, at the limits less $::antenna_margin%: $added diodes"
+    if {$added == 0} return
+    eco_detailed_route
+  }
+  puts "Diode rounds: round $rounds still added diodes"
+}
+
+set saved_limits [antenna_margin_begin]
+eco_diode_rounds 5
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_diodes.log
 
 # ANTENNA BUFFERS
 source $::env(PROJECT_DIR)/flow/tf_top/antenna_buffers.tcl
 puts "Antenna buffers: [llength $gates]"
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_margin.log
+antenna_margin_end $saved_limits
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # FILL

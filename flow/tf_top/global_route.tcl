@@ -39,13 +39,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ANTENNAS
-# The kit's deck, counting a diode only from the layer that joins it, read
-# two nets of top-r14 at 200.6 and 200.4 against 200 that passed here, so
-# the repair keeps a 10% margin. The report name is held in a global, since
-# the router keeps only a pointer to it.
+# The repair keeps the margin of antenna_margin.tcl against the kit's strict
+# deck. The report name is held in a global, since the router keeps only a
+# pointer to it.
+source $::env(PROJECT_DIR)/flow/tf_top/antenna_margin.tcl
 set ::grt_antenna_congestion_report $::env(REPORTS_DIR)/congestion_grt_antennas.rpt
 grt::set_congestion_report_file $::grt_antenna_congestion_report
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10
+set saved_limits [antenna_margin_begin]
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::antenna_margin
+antenna_margin_end $saved_limits
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
