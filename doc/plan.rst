@@ -635,6 +635,20 @@ the long wire ends at the buffer's input, whose gate area is over three
 times a flop input's, and the buffer drives the old gate by a short wire.
 That path had 4 ns of setup slack.
 
+The strict deck reads a routed net's ratio up to 2% above
+``check_antennas``: the cells' gate areas agree between their LEF and GDS,
+and the difference lies in the metal that each tool counts. On top-r18,
+``ctx_data[284]`` read 200.6 in the deck against 196.7, and four more nets
+200.1 to 200.5 against 199.3 to 199.8. The top's repair therefore works to
+the kit's limits less 10% (``flow/tf_top/antenna_margin.tcl``), at global
+route and in the ECO. The kit's metal rule is cumulative
+(``ANTENNACUMAREARATIO`` 200), which ``repair_antennas -ratio_margin``
+does not scale, so the margin is set by lowering each layer's cumulative
+limit in the database for the repair and restoring it before any report or
+write. The ECO's diode rounds run on every net of the routed top to those
+limits until a round adds no diode, and the antenna buffers work to them
+too; its last ``check_antennas`` reads the kit's limits.
+
 Parasitics and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -710,7 +724,8 @@ sinks, moves stray lockup clocks to a leaf net, repairs setup and then hold
 to the flow's margins (0.1 ns each), with no hold buffer allowed to take a
 path's setup below its margin, legalizes only the new and resized cells,
 routes their nets
-again and runs up to five rounds of antenna repair. It runs no
+again and runs up to five rounds of diode repair to the antenna limits less
+10% (Antennas at the tile edge). It runs no
 ``repair_design``, because the resizer has no parasitics for the nets that
 the edits create and takes wire load models for them: on top-r12 that
 left slews of up to 2.6 ns and setup at -0.028 ns after routing.

@@ -397,3 +397,46 @@ strict antenna deck on the tile. Two failed:
   ``u_dispatch/net30707`` 200.5, ``const_dout[464]`` 200.5,
   ``u_road_in/net38727`` 200.3 and ``net33864`` 200.1. Sign-off's antenna
   check passes. The item was open before (README, Status).
+
+Antenna margin
+--------------
+
+On top-r18 with the ECO of 65c5ce9 (the run of top-s22) the kit's stricter
+antenna deck found five top nets over 200, which sign-off's antenna check
+and ``check_antennas`` pass. ``check_antennas -net -verbose`` on that
+database read them lower than the deck, at the layer the deck names:
+
+========================== ============ ==============================
+net                        strict deck  ``check_antennas``, cumulative
+========================== ============ ==============================
+``ctx_data[284]``          200.6        196.74 (Metal2)
+``u_dispatch/net30707``    200.5        199.53 (Metal4)
+``const_dout[464]``        200.5        199.76 (Metal3)
+``u_road_in/net38727``     200.3        199.31 (Metal2)
+``net33864``               200.1        199.53 (Metal4)
+========================== ============ ==============================
+
+The gate areas are not the difference: each input pin's ``ANTENNAGATEAREA``
+in the cells' LEF equals the area of poly over Activ that its Metal1 label
+reaches in the cells' GDS, for 198 of the 199 pins read (the flops'
+``RESET_B`` only when the reading follows the cell's internal Metal1 as
+well; ``sg13g2_sdfbbp_1``'s D was not found). The deck counts more metal,
+up to 2% on these nets.
+
+The repair had no margin, although the top's global-route step asked for
+10%: the kit's metal rule is cumulative (``ANTENNACUMAREARATIO`` 200), and
+``-ratio_margin`` scales only the partial ratios. On that routed database
+``repair_antennas -ratio_margin 10`` found no net; with each layer's
+cumulative limit lowered to 180 in the database it found 73 and gave them
+114 diodes. 8da33b2 sets the margin that way, at global route and in the
+ECO (plan, Antennas at the tile edge).
+
+A trial ran the ECO of 8da33b2 (4 threads) on a copy of top-r18's routed
+database, and the strict deck on its GDS
+(``excerpts/antenna_strict_tf_top_r18_trial.txt``). The diode rounds gave
+119, 17 and 3 diodes and a fourth gave none, no antenna buffer was needed,
+and the deck found no net over a limit: the worst top net reads 180.7
+(``u_track_merge/g_stage[1].u_stage/net29736``), and the worst overall are
+the tile's own, up to 198.1. The ECO's own extraction read slow setup
++0.104 ns against +0.117 ns from the ECO of 65c5ce9, and hold +0.078 ns at
+the fast corner. No sign-off run was made on the trial.
