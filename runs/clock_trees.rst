@@ -188,7 +188,8 @@ the bar, meets hold there.
 The kit's stricter antenna deck finds tile-r9 clean. On the top it ran on
 top-s15's layout only (the second ECO of top-r16), where ``road_dout[40]``
 reads 202.2 and ``net36831`` 201.3 against 200, so the 10% margin at global
-route did not clear the deck. ``make reports`` stopped on that layout
+route did not clear the deck (it never applied to the kit's cumulative
+limits: ``signoff.rst``, Antenna margin). ``make reports`` stopped on that layout
 because the size report did not know the new clock cells
 (``clkfanout_*``, ``clkslew_*``), which ``cell_kinds.py`` now counts in the
 clock tree.

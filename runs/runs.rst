@@ -291,3 +291,23 @@ corner), and their hold is the worst over the corners.
      - 0
      - 662,303
      - ``clock_trees.rst``, ``signoff.rst``
+   * - tile-r12
+     - tf_tile
+     - GDS, the tile's build steps of one ``make signoff`` from a clean checkout of 8da33b2 (empty build folder, 12 threads); DEF, database and netlist of tile-r11 byte for byte; sign-off tile-s12 (SIGNOFF PASS)
+     - +0.347 (sign-off)
+     - 0.000
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 760,032
+     - ``signoff.rst``
+   * - top-r19
+     - tf_top
+     - GDS and ECO, the same ``make signoff`` at 8da33b2, antenna repair to the limits less 10% at global route (497 jumpers, 55 diodes) and in the ECO (101 diodes in two rounds); sign-off top-s23 (SIGNOFF OPEN, ``rebuilt`` pending; port skew 0.417 ns); strict antenna deck passes (worst top net 180.1)
+     - +0.045 (sign-off)
+     - 0.000
+     - +0.088 (fast)
+     - 0
+     - 0
+     - 662,902
+     - ``signoff.rst``

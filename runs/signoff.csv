@@ -23,16 +23,16 @@ tf_top,bench_march_end_ns,46832
 tf_top,bench_march_start_ns,4170.9
 tf_top,bench_run_end_ns,60852.7
 tf_top,bench_run_start_ns,0
-tf_top,cell_area_um2,662303
+tf_top,cell_area_um2,662902
 tf_top,core_area_um2,9.91404e+06
 tf_top,die_area_um2,9.97892e+06
-tf_top,excepted_endpoints,556
+tf_top,excepted_endpoints,564
 tf_top,exceptions,9
-tf_top,hold_slack_ns,0.077128
+tf_top,hold_slack_ns,0.087523
 tf_top,max_delays_ns,8.316
 tf_top,period_ns,8.316
-tf_top,power_mw,143.541
-tf_top,setup_slack_ns,0.117135
+tf_top,power_mw,143.581
+tf_top,setup_slack_ns,0.04541
 tf_top,synth_cells,12760
-tf_top,timed_endpoints,42708
-tf_top,wire_length_um,6.78635e+06
+tf_top,timed_endpoints,42712
+tf_top,wire_length_um,6.78306e+06

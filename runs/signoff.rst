@@ -440,3 +440,65 @@ and the deck found no net over a limit: the worst top net reads 180.7
 the tile's own, up to 198.1. The ECO's own extraction read slow setup
 +0.104 ns against +0.117 ns from the ECO of 65c5ce9, and hold +0.078 ns at
 the fast corner. No sign-off run was made on the trial.
+
+One make signoff of main
+------------------------
+
+``make signoff`` ran once from a clean checkout of 8da33b2, in a clone with
+an empty build folder and the flows at 12 threads, from 11:39 to 15:14 on
+2026-12-27 (3 h 35 min). Every one of its 28 steps passed
+(``excerpts/make_signoff_8da33b2.txt``): the builds of both levels and the
+top's ECO, the tile's recorded sign-off, the top's parasitics-only run,
+the hand-off views, the top's recorded sign-off and the manifest, and the
+project's own checks. The commits after 8da33b2 change run records and
+documents only.
+
+============== ======== ========================== =========== ============================================
+run            level    layout                     verdict     failed checks
+============== ======== ========================== =========== ============================================
+tile-s12       tf_tile  tile-r12                   PASS        none (26 passed; lock N/A)
+top-s23        tf_top   top-r19 after its ECO      OPEN        rebuilt, listed in ``signoff/pending``;
+                                                               29 passed; lock N/A
+============== ======== ========================== =========== ============================================
+
+The clone had no lock beside it, so both runs read ``lock`` as N/A, where
+top-s22 had passed it; ``signoff lock`` in the main checkout compares the
+project with the lock and ends in LOCK PASS. The tile's DEF, database and
+netlist equal tile-r11's byte for byte, and tile-s12 gives tile-s11's
+figures (``excerpts/tf_tile_signoff_s12.txt``).
+
+top-s23 (``excerpts/tf_top_signoff_s23.txt``): setup +0.045 ns at the slow
+corner, from ``u_cfg/tile_enable[0]`` to
+``u_road_buffer/g_sram[3].u_sram/addr_q[3]``; hold +0.088 ns at the fast
+corner; port skew 0.417 ns slow, 0.260 ns typical and 0.164 ns fast, in
+func and mbist alike; clock slew 114 ps; 143.58 mW with 11.79 mW in the
+top's clock. ``rebuilt`` fails on the four views and the common Tcl file,
+since ``handoff/`` holds release 1.0's.
+
+The antenna repair (``excerpts/tf_top_eco_r19.txt``): at global route the
+lowered limits found 491 nets, and the repair gave 497 jumpers and 55
+diodes, where top-r18's repair had found 450 and given 437 jumpers and 48
+diodes. In the
+ECO, the first diode round gave 100 diodes, the second 1 and the third
+none; no antenna buffer was needed. The top has 2,666 antenna cells, of
+which 2,150 sit at the tile edges. The strict deck finds no net over a
+limit (``excerpts/antenna_strict_tf_top_r19.txt``): the worst top net reads
+180.1 (``net31869``), and the worst overall are the tile's own nets, up to
+198.1. The two standing entries of release 1.0 are not found on this
+layout.
+
+Setup fell from +0.117 ns (top-s22) to +0.045 ns. Before the ECO, top-r19
+read -0.062 ns by the ECO's extraction against top-r18's -0.066 ns; the
+ECO's setup repair reached +0.078 ns, short of its 0.1 ns margin, and the
+steps after it, hold repair, the port balance and the diode rounds with
+their routing, took the path to +0.045 ns. Which of them cost the 0.033 ns
+was not separated.
+
+The own checks passed in full: scan at both levels and the scan input
+proof, reset, current density at both levels, signal EM and its self-test,
+the layout checks, flat timing (func slow setup +0.045 ns, hold +0.215 ns
+slow and +0.060 ns fast, met in every mode; select loop +2.963 ns), the
+views against flat timing (worst setup difference 0.320 ns and hold 0.362
+ns, slow), the hand-off check, the chi-square latency self-test, the
+reports (1,846 hold buffers at the top), the power report's self-test, and
+the strict antenna deck's self-test and runs on both levels.

@@ -29,53 +29,58 @@ size, budgets and the implementation), `design_review.rst`,
 ## Release 1.1, deferred
 
 Release 1.1 is to recover the power that release 1.0's clock trees wasted.
-Its work is deferred, with the flow on main as it stands: the trees are
-built from their loads (plan, Clock tree; the tries are in
-`runs/clock_trees.rst`), and `make report-power` splits sign-off's power
-table by class. A `make signoff` on main builds this development layout,
-not release 1.0's, and its hand-off views are not committed, so 1.1 is not
-released and release 1.0 (6d24f1c) stays the signed-off design.
+Its work is deferred, and main builds its development layout:
 
-The top's port registers are held within 0.5 ns of the mean clock arrival
-of all flops, which sign-off's port skew check uses: the branch behind the
-output clock gate is built again at the tree stage, and the ECO balances
-the port registers against that mean on its extracted wires (plan, Clock
-tree; `runs/clock_trees.rst`, Port registers). The build steps of `make
-signoff` gave tile-r11 (at e3bff20) and top-r18 (tree stage to GDS at
-5366206), and `SIGNOFF_FROM=top_eco make signoff` at 268abf8 ran the ECO
-of 65c5ce9 on it. Its recorded sign-off run top-s22 ends in SIGNOFF OPEN
-with 30 checks passed: port skew 0.433 ns at the slow corner against 0.5,
-and `rebuilt` open, since `handoff/` holds release 1.0's views; that item
-stands in `signoff/pending` until release 1.1. tile-s11 ends in SIGNOFF
-PASS on tile-r11 (`runs/signoff.rst`, Port skew on the current layout).
+- the clock trees are built from their loads (plan, Clock tree; the tries
+  are in `runs/clock_trees.rst`);
+- the top's port registers are held within 0.5 ns of the mean clock
+  arrival of all flops, the reference of sign-off's port skew check: the
+  branch behind the output clock gate is built again at the tree stage, and
+  the ECO balances the port registers against that mean on its extracted
+  wires (plan, Clock tree; `runs/clock_trees.rst`, Port registers);
+- the top's antenna repair works to the kit's limits less 10%, at global
+  route and in the ECO (plan, Antennas at the tile edge);
+- `make report-power` splits sign-off's power table by class.
 
-| figure (typical corner, workload) | 1.0 | 1.1 target | tile-r9 / top-r16 | tile-r11 / top-r18 | run (r11 / r18) |
-|---|---|---|---|---|---|
-| tf_tile power | 31.59 mW | at most 25.5 mW | 23.83 mW | 23.83 mW | tile-s11 |
-| tf_tile clock power | 11.64 mW | at most 5.0 mW | 4.16 mW | 4.16 mW | tile-s11 |
-| tf_top power, tiles included | 187.19 mW | at most 155 mW | 143.47 mW | 143.54 mW | top-s22 |
-| tf_top clock power | 24.27 mW | at most 12.0 mW | 11.70 mW | 11.76 mW | top-s22 |
-| tile setup / hold (fast) | +0.288 / +0.040 ns | slack >= 0 | +0.347 / +0.027 ns | +0.347 / +0.027 ns | tile-s11 |
-| top setup / hold | +0.110 / +0.082 ns | slack >= 0 | +0.164 / +0.076 ns | +0.117 / +0.077 ns | top-s22 |
-| tile clock latency, slow | 2.029 ns | (figure) | 1.737 ns | 1.737 ns | tile-s11 |
-| clock slew, typical | tile 80 ps, top 85 ps | 150 ps | tile 136 ps, top 106 ps | tile 136 ps, top 111 ps | tile-s11, top-s22 |
-| top port skew, slow | 0.442 ns | 0.5 ns | 0.602 ns, missed | 0.433 ns | top-s22 |
-| top register clock skew, slow | 1.343 ns | (figure) | 2.607 ns | 2.620 ns | top-s22 |
-| hold buffers, top | 1,397 | (figure) | 1,876 | 1,849 | top-r18 |
-| MBIST run power | 229.1 mW | reported | 186.75 mW | not run on top-r18 | |
-| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.164 / +0.034 ns, met in every mode | +0.117 / +0.189 ns (fast hold +0.060 ns), met in every mode | `make flat-timing` in the run of top-s22 |
-| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.319 / 0.323 ns | 0.320 / 0.361 ns (slow) | `make view-compare` in the run of top-s22 |
+The hand-off views of this layout are not committed, so the top's
+`rebuilt` stands in `signoff/pending`, 1.1 is not released, and release
+1.0 (6d24f1c) stays the signed-off design.
 
-On top-r16, top-s14 ended in SIGNOFF FAIL on `clocks` and `rebuilt`: 64
-of the 274 registers on port paths, the road input words, were clocked up
-to 0.60 ns before the mean at the slow corner. On top-r18 with the ECO of
-5366206, top-s20 failed `clocks` at 0.687 ns the other way, the track
-output words late, because that ECO had balanced the port registers
-against their own mean. The figures of the sign-off runs are in
-`runs/signoff.csv`, the power tables of tile-r9 and top-r16 in
-`runs/excerpts/power_tile_r9_top_r16.txt`, and the summary of top-s22 in
-`runs/excerpts/tf_top_signoff_s22.txt`. With 0.433 ns the port skew keeps
-0.067 ns of the bar at the slow corner.
+One `make signoff` from a clean checkout of 8da33b2, with an empty build
+folder and the flows at 12 threads, built tile-r12 and top-r19 and ran
+every step, the project's own checks included: 28 passed, none failed,
+in 3 h 35 min. tile-s12 ends in SIGNOFF PASS and top-s23 in SIGNOFF
+OPEN, with `rebuilt` open and every other check passed; the lock check read
+N/A in that clone, which had no lock beside it, and `signoff lock` in the
+main checkout passes (`runs/signoff.rst`, One make signoff of main). The
+figures below are from that run.
+
+| figure (typical corner, workload) | 1.0 | 1.1 target | tile-r12 / top-r19 | run |
+|---|---|---|---|---|
+| tf_tile power | 31.59 mW | at most 25.5 mW | 23.83 mW | tile-s12 |
+| tf_tile clock power | 11.64 mW | at most 5.0 mW | 4.16 mW | tile-s12 |
+| tf_top power, tiles included | 187.19 mW | at most 155 mW | 143.58 mW | top-s23 |
+| tf_top clock power | 24.27 mW | at most 12.0 mW | 11.79 mW | top-s23 |
+| tile setup / hold (fast) | +0.288 / +0.040 ns | slack >= 0 | +0.347 / +0.027 ns | tile-s12 |
+| top setup / hold (fast) | +0.110 / +0.082 ns | slack >= 0 | +0.045 / +0.088 ns | top-s23 |
+| tile clock latency, slow | 2.029 ns | (figure) | 1.737 ns | tile-s12 |
+| clock slew, typical | tile 80 ps, top 85 ps | 150 ps | tile 136 ps, top 114 ps | tile-s12, top-s23 |
+| top port skew, slow / typical / fast | 0.442 ns (slow) | 0.5 ns | 0.417 / 0.260 / 0.164 ns | top-s23 |
+| top register clock skew, slow | 1.343 ns | (figure) | 2.596 ns | top-s23 |
+| hold buffers, top | 1,397 | (figure) | 1,846 | `make reports` |
+| antenna diodes, top | - | (figure) | 2,666, of which 2,150 at the tile edges and 101 from the ECO | `make reports` |
+| strict antenna deck, worst net | top 200.6 and 200.4, standing | at most 200, or 220 standing | no net over 200: top 180.1 (`net31869`), tile 198.1 | `make antenna-strict` |
+| MBIST run power | 229.1 mW | reported | not run on top-r19 | |
+| flat timing, func slow setup / hold | +0.110 / +0.046 ns | slack >= 0 | +0.045 / +0.215 ns (fast hold +0.060 ns), met in every mode | `make flat-timing` |
+| tile views against flat timing, worst setup / hold | 0.455 / 0.171 ns | (figure) | 0.320 / 0.362 ns (slow) | `make view-compare` |
+
+The tile's layout equals tile-r11's byte for byte (DEF, database,
+netlist). The figures of the sign-off runs are in `runs/signoff.csv`, and
+the summaries of top-s23 and tile-s12 in
+`runs/excerpts/tf_top_signoff_s23.txt` and
+`runs/excerpts/tf_tile_signoff_s12.txt`. Setup at the top keeps 0.045 ns,
+on the path from `u_cfg/tile_enable[0]` to an SRAM address register, and
+port skew keeps 0.083 ns of the bar at the slow corner.
 
 ## Release 1.0
 
@@ -137,39 +142,35 @@ above, flat timing met in every mode at both corners, the hand-off set
 the hierarchy (`make reports`, `runs/reports.rst`). The top's crossing
 entry for the tiles' track words names only the 15 bits that the tile ties
 to zero, and the structure and crossing checks pass on the layout that main
-builds (top-s17 on top-r17, top-s22 on top-r18). The top's port skew is
-met on that layout (0.433 ns, top-s22). `signoff/pending` lists one item,
-the top's `rebuilt`, until release 1.1 commits its hand-off views.
+builds (top-s23 on top-r19). The top's port skew is met on that layout
+(0.417 ns, top-s23). `signoff/pending` lists one item, the top's
+`rebuilt`, until release 1.1 commits its hand-off views.
 
-Open and weak (`doc/release.rst` lists each with its figure):
+Open and weak (release 1.0's items are also in `doc/release.rst`, with
+their figures):
 
 - Release 1.1 is not released. Its hand-off views are not committed, so
   the top's `rebuilt` fails on the layout that main builds and stands in
   `signoff/pending`; the release build, the release runs and the 1.1
   section of `doc/release.rst` wait. The SRAM lead of 1.2 ns left 370 hold
   buffers on SRAM pins in top-r16, and the top's register skew is 2.6 ns
-  (`runs/clock_trees.rst`, Result). Port skew is met with 0.067 ns to
-  spare at the slow corner (top-s22). The tree stage balances the port
-  registers against their own mean, which is not sign-off's reference, and
-  the ECO settles them; a tree stage aimed at the mean of all flops was not
-  tried. The MBIST run power was not measured on top-r18.
-- The kit's stricter antenna deck finds tile-r9 and tile-r11 clean. On
-  the top it read two nets at 202.2 (`road_dout[40]`) and 201.3 on the
-  second ECO of top-r16, and five at 200.1 to 200.6 against 200 on top-r18
-  with the ECO of 65c5ce9 (`ctx_data[284]` the worst), despite the 10%
-  margin given to the top's antenna repair, so the item stays open and
-  `make signoff` fails on it; sign-off's antenna check passes
-  (`runs/signoff.rst`, Port skew on the current layout). The ECO's diode rounds did not run
-  there, so their named congestion report is not yet exercised.
-
-- The one-commit build ran `make signoff` at faf570b and, after the script
-  order was fixed, continued from the hand-off step at 46a6bfb; the fixed
-  script has not yet run end to end from a clean checkout (about three and
-  a half hours).
-
-- In release 1.0, the kit's stricter antenna deck leaves two top nets at
-  200.6 and 200.4 against 200, which stand in
-  `scripts/antenna_standing.txt`.
+  (`runs/clock_trees.rst`, Result). On top-r19 setup keeps 0.045 ns and
+  port skew 0.083 ns at the slow corner (top-s23). The tree stage balances
+  the port registers against their own mean, which is not sign-off's
+  reference, and the ECO settles them; a tree stage aimed at the mean of
+  all flops was not tried. The MBIST run power was not measured on
+  top-r19.
+- The tile's flow repairs antennas to the kit's limits with no margin. The
+  strict deck passes the tile, whose worst net reads 198.1 against 200
+  (`clknet_4_10__leaf_u_ctx/g_store[1].first_clk`, tile-r12 as tile-r11).
+  On top-r19 the top's repair, which keeps a 10% margin, leaves no top net
+  over 180.1.
+- In release 1.0 (6d24f1c), the kit's stricter antenna deck leaves two top
+  nets at 200.6 and 200.4 against 200, which stand in
+  `scripts/antenna_standing.txt`. The layout that main builds needs no
+  standing entry and has neither net, but the two entries are still in the
+  file that `make antenna-strict` reads at 8da33b2, so a net of the same
+  name on a later layout would stand up to the same ratio.
 - On the kit's later Liberty revision (0.1.4, about 1.3% slower than the
   platform's 0.1.3 that the flow and sign-off read) flat timing missed setup
   by 0.021 ns on one path from `u_cfg/tile_enable[2]` to an SRAM address
