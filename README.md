@@ -50,10 +50,10 @@ One `make signoff` from a clean checkout of 8da33b2, with an empty build
 folder and the flows at 12 threads, built tile-r12 and top-r19 and ran
 every step, the project's own checks included: 28 passed, none failed,
 in 3 h 35 min. tile-s12 ends in SIGNOFF PASS and top-s23 in SIGNOFF
-OPEN, with `rebuilt` open and every other check passed; the lock check read
-N/A in that clone, which had no lock beside it, and `signoff lock` in the
-main checkout passes (`runs/signoff.rst`, One make signoff of main). The
-figures below are from that run.
+OPEN, with `rebuilt` open and every other check that applies passed. The
+lock check read N/A in that clone, which had no lock beside it, and
+`signoff lock` in the main checkout passes (`runs/signoff.rst`, One make
+signoff of main). The figures below are from that run.
 
 | figure (typical corner, workload) | 1.0 | 1.1 target | tile-r12 / top-r19 | run |
 |---|---|---|---|---|
